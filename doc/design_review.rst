@@ -1,0 +1,115 @@
+.. ============================================================================
+.. design_review.rst  Review findings on the plan and their cover
+.. ============================================================================
+
+==========================================
+Tamarisk-FMC encoder: design review
+==========================================
+
+The plan was reviewed before design work by readers who had no part in it and
+had only the requirements and the plan. Each finding below was shown with a
+failing case, and each was fixed in the plan before the RTL was written. A second
+reading of the plan against the requirements gave findings C1 to C5. The last
+column names the bench run (``+test=NAME``) or flow run that covers the finding,
+and its state.
+
+1 Findings
+==========
+
+The findings, their fixes and their cover are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - At full width with back-to-back beats, a lane's next block enters the block buffer at T+6 and its
+       column 0 passes the DPCM recurrences at T+7, so a packer reading at T+9 would mix two blocks' codes.
+     - High
+     - Each DPCM trial copies its code to a hold register at T+7; Haar and palette finish reading the
+       block buffer by T+5 and carry what they need (specification, section 5).
+     - Runs ``workload`` and ``random``: every code of several full-width block rows compared bit for bit
+       with the model.
+   * - R2
+     - Leaf clock gates inferred as sg13g2_lgcp_1 have no test enable, so gated registers drop chain bits in
+       shift mode.
+     - High
+     - Every gate is sg13g2_slgcp_1; synthesis ties ``SCE`` low and the scan step connects every ``SCE`` to
+       ``scan_en`` (specification, section 7).
+     - CI floorplan check: no sg13g2_lgcp_1, and every gate's ``SCE`` on ``scan_en``. The scan shift
+       simulation through all chains is not written yet.
+   * - R3
+     - Register writes that wait for the code stream, or are dropped inside a frame, lose frame sync after a
+       mode change and cost throughput on small frames.
+     - High
+     - Shadow geometry registers, copied at frame start; a frame start inside a frame closes it early; a
+       frame descriptor queue for the drain (interface, sections 3 to 5).
+     - Runs ``small``, ``early_close`` and ``config``; ``FIGURE cycles_per_block`` of run ``workload`` over
+       back-to-back frames with a stall across a frame end.
+   * - R4
+     - ECO-1's eight flops find no clock leaf with room near the selector, so the frozen tree would need a
+       new buffer or break the fanout or slew limit.
+     - High
+     - ``fmc_config`` sits in the corridor beside the selector; the configuration gate's leaves carry at most
+       four sinks.
+     - CI floorplan check on the placement of ``fmc_config``. Sinks per leaf are checked once the tree is
+       built; not yet run.
+   * - R5
+     - SRAM input hold (1.1 ns on ``A_DIN`` at the slow corner) cannot be met by moving the macro clock
+       without breaking the read path or the skew limit.
+     - Medium
+     - Macro clocks balanced with their capture flops; delay cells beside the pin edge, budgeted in the area.
+     - Hold reports on SRAM input pins after routing at both corners; not yet run.
+   * - R6
+     - The latency was defined to an edge inside the block, which the bench cannot observe.
+     - Medium
+     - The interface states that ``m_axis_tvalid`` rises three edges after the staging write when the code
+       stream is idle (interface, section 9); an assertion in ``fmc_staging`` holds the bound for every block.
+     - ``FIGURE block_latency_cycles`` of run ``workload`` and the latency check in every run.
+   * - R7
+     - The clock budget exceeds 2.7 ns under the 5% derate, and skew measured over gate pins is 1.7 ns.
+     - Medium
+     - Budget of 2.5 ns before derate; skew and insertion over register and SRAM clock pins only
+       (specification, section 10).
+     - Insertion and skew script on the routed database; not yet run.
+   * - C1
+     - At 1920x1080 a frame cut after 241 codes leaves the drain waiting for code 241 in the south pair,
+       so the next frame's codes are swapped in pairs and lose ``m_axis_tuser``.
+     - High
+     - The frame start queues blocks a row and the close queues the final count as a separate record; the
+       drain ends the frame at that count and restarts at the north pair (specification, section 6).
+     - Run ``early_close``.
+   * - C2
+     - 16x2 frames during a 3,800-cycle stall add about 237 descriptors while staging still has room, so a
+       small queue overflows and flags go wrong.
+     - High
+     - The input is also held while five frames are outstanding, with room for the beats transferred while
+       ``s_axis_tready`` falls (interface, section 6).
+     - Run ``descriptor``.
+   * - C3
+     - Leaf gates inferred inside ``fmc_config`` would clock only on writes to their own index, so B0's
+       ``PALETTE_BIAS`` flops on those leaves would never load.
+     - High
+     - ``fmc_config`` is left out of leaf-gate inference and holds its registers through data multiplexers;
+       its clock comes from the configuration unit gate alone (specification, section 7).
+     - Synthesis excludes the module; the check that two leaves of the configuration gate each have four
+       free loads runs after clock tree synthesis and is not yet written.
+   * - C4
+     - A ``PALETTE_BIAS`` write right after a frame's last beat changes the selection of blocks already
+       received, and "the next block judged" cannot be seen at the ports.
+     - Medium
+     - The boundary is stated in port cycles: a write transferred at edge C applies to blocks whose last
+       beat was transferred at edge C - 6 or later (interface, section 3).
+     - B0 is not built yet; the case is in the B0 test plan.
+   * - C5
+     - Register writes were said never to be held back, but ``s_axis_tready`` is shared with pixel beats and
+       falls when staging is full.
+     - Medium
+     - Register writes follow the handshake like every beat and take effect only when transferred
+       (interface, section 2).
+     - Run ``config``: a write presented during a full-staging stall.

@@ -1,0 +1,460 @@
+.. ============================================================================
+.. specification.rst  Specification of the Tamarisk-FMC encoder
+.. ============================================================================
+
+================================================
+Tamarisk-FMC encoder: specification
+================================================
+
+1 Design
+========
+
+The Tamarisk-FMC encoder ``fmc_enc`` is the frame-memory compressor of the
+overdrive path of a 1080p120 monitor timing controller. It compresses every
+8x2 block of RGB888 pixels (384 bits) into one 128-bit code, so the overdrive
+frame memory holds a frame at one third of its size. Because every block gives
+exactly one code, the frame-memory address of any block is computed, not
+stored.
+
+Pixels arrive two per clock at 137.5 MHz. The first line of each block row is
+held in a line buffer. While the second line arrives, each beat is joined with
+the matching word of the first line and handed, as two columns of the block, to
+one of two encoder lanes: lane 0 takes the even blocks of a row and lane 1 the
+odd blocks. Each lane tries every coding mode on its block in parallel, a shared
+selector picks the trial with the lowest reconstruction error, the lane packs
+that trial's code, and the code is written to a staging memory. The staging
+memory drains to the frame-memory controller in raster block order.
+
+The block is one level, placed and routed flat in IHP SG13G2 with eight kit
+SRAMs. Stepping A0 is built from the RTL. Stepping B0 is A0 with ECO-1
+(section 11), made on the routed A0 database. The ports, registers and stream
+rules are in *Tamarisk-FMC encoder: interface*.
+
+1.1 Main figures
+----------------
+
+The main figures of the design are given below.
+
+================================  =====================================  =========================
+Figure                            Value                                  Derivation
+================================  =====================================  =========================
+Clock                             137.5 MHz (7.27 ns)                    Section 10
+Pixel rate                        2 pixels a cycle, 275 Mpixel/s         1080p120 needs 249 Mpixel/s
+Blocks                            one every 8 cycles on average          16 pixels at 2 a cycle
+Compression                       384 to 128 bits (3:1)                  Section 4.7
+Latency, last beat to staging     11 cycles (limit 12)                   Section 5
+Trials a lane                     ``DPCM_STEPS`` + 2 (6 at 4 steps)      Section 4
+================================  =====================================  =========================
+
+The area parameter ``DPCM_STEPS`` (2 to 6) sets the number of DPCM quantizer
+steps tried in parallel in each lane. It changes the image quality and the
+area, never the throughput or latency.
+
+2 Units
+=======
+
+The RTL has one module a file. SRAMs, clock gates and the reset synchronizer
+stand behind wrappers. The units are listed below.
+
+=======================  ==================================================================================
+Module                   Function
+=======================  ==================================================================================
+``fmc_enc``              Top level
+``fmc_input``            Stream handshake, framing, register writes, line-buffer write and prefetch,
+                         dispatch of column pairs to the lanes, backpressure, frame descriptor queue
+``fmc_config``           Shadow geometry registers (``PALETTE_BIAS`` in B0)
+``fmc_line_buffer``      Four 256x48 SRAMs in a north and a south bank, capture flops at their outputs
+``fmc_lane`` (two)       Block buffer, ``DPCM_STEPS`` DPCM trials, the Haar trial, the palette trial, packer
+``fmc_dpcm_trial``       One quantizer step: six channel recurrences, codes, code hold register and error
+``fmc_haar_trial``       2x2 and horizontal Haar transform, fixed bit allocation, inverse and error
+``fmc_palette_trial``    Two colours from the block, one index bit a pixel, error
+``fmc_lane_packer``      The winning trial's 128-bit code
+``fmc_selector``         Shared by both lanes: the lowest error wins
+``fmc_staging``          Four 256x64 SRAMs as two pairs, write priority, drain order
+``fmc_output``           Code stream output register, skid register and flags
+``fmc_sram_256x48``      Wrapper of RM_IHPSG13_1P_256x48_c2_bm_bist
+``fmc_sram_256x64``      Wrapper of RM_IHPSG13_1P_256x64_c2_bm_bist
+``fmc_clock_gate``       Wrapper of sg13g2_slgcp_1
+``fmc_reset_sync``       Two-stage reset synchronizer with ``test_mode`` bypass
+=======================  ==================================================================================
+
+3 Block assembly
+================
+
+Lines 2r and 2r+1 of a frame form block row r. Block c of the row holds pixels
+8c to 8c+7 of both lines. The sample ``x[row][col][colour]`` is the colour
+(0 red, 1 green, 2 blue) of the pixel in line 2r+row, column 8c+col. Pixel beat
+k of a line holds columns 2k (bits 23:0) and 2k+1 (bits 47:24), so beat k
+belongs to block k/4 and carries its column pair k mod 4.
+
+During line 2r each beat is written to the line buffer. Even blocks go to the
+north bank (L0 and L1) and odd blocks to the south bank (L2 and L3). In each bank
+the words of a line are written at consecutive addresses, beat k at address
+(k/8)*4 + k mod 4; addresses 0 to 255 lie in the first SRAM of the bank and 256
+to 511 in the second. A 1920-pixel line uses 480 of the 512 words of each bank.
+
+During line 2r+1 the word of beat k is read back ahead of the beat (prefetch), so
+that beat k and its word form the column pair (columns 2k and 2k+1, both rows)
+that goes to lane (k/4) mod 2. The north bank's prefetch starts in the last block
+of line 2r, which is always odd and so written to the south bank; the south bank's
+starts with line 2r+1. No bank is therefore written and read in one cycle.
+
+4 Encoding
+==========
+
+Every trial codes the whole block and reports its error, the sum of absolute
+differences between the 48 samples and their reconstruction (14 bits, at most
+12,240). Integer division in this section rounds towards minus infinity (an
+arithmetic shift), and ``clamp(v)`` limits v to 0..255.
+
+4.1 Channels
+------------
+
+The DPCM trial works on six channels, channel ``ch = 3*row + colour``: red,
+green and blue of row 0, then of row 1. Each channel is the eight samples of its
+row and colour, from column 0 to column 7.
+
+4.2 DPCM trial
+--------------
+
+Trial i (0 to ``DPCM_STEPS`` - 1) uses the step S = 2^(i+1). The step table for
+the largest setting is given below; a smaller setting uses its first rows.
+
+==========  ====  ==============================  ==============================
+Step index  S     Levels (codes 0, 1, 2, 3)        Thresholds on the residual
+==========  ====  ==============================  ==============================
+0           2     -3, -1, +1, +3                  -2, 0, +2
+1           4     -6, -2, +2, +6                  -4, 0, +4
+2           8     -12, -4, +4, +12                -8, 0, +8
+3           16    -24, -8, +8, +24                -16, 0, +16
+4           32    -48, -16, +16, +48              -32, 0, +32
+5           64    -96, -32, +32, +96              -64, 0, +64
+==========  ====  ==============================  ==============================
+
+Each channel is coded on its own. Column 0 is the start sample:
+
+- start code ``s = x[0] / 4`` (6 bits), reconstruction ``r[0] = 4*s + 2``.
+
+Columns 1 to 7 are coded in order against the reconstruction of the column before:
+
+- residual ``d = x[j] - r[j-1]``;
+- code ``q = 3`` if ``d >= S``, ``q = 2`` if ``0 <= d < S``, ``q = 1`` if ``-S <= d < 0``,
+  otherwise ``q = 0``;
+- level ``L(q) = (2q - 3) * S / 2``;
+- reconstruction ``r[j] = clamp(r[j-1] + L(q))``.
+
+The reference model computes each step in exactly this order (the direct form).
+The RTL may compute the four clamped candidates ``clamp(r[j-1] + L(q))`` and the
+three comparisons of ``x[j]`` with ``r[j-1] + threshold`` in parallel and then
+select, which gives the same codes and reconstruction in every case.
+
+The error is the sum of ``|x[j] - r[j]|`` over all six channels and eight
+columns, the start samples included.
+
+4.3 Haar trial
+--------------
+
+Each colour is transformed on its own. For column pair p (0 to 3) let
+a = x[0][2p], b = x[0][2p+1], c = x[1][2p] and d = x[1][2p+1]. The 2x2 step gives
+
+- ``S[p] = a + b + c + d``
+- ``H[p] = (a + c) - (b + d)`` (horizontal detail)
+- ``V[p] = (a + b) - (c + d)`` (vertical detail)
+- ``D[p] = (a + d) - (b + c)`` (diagonal detail, not coded)
+
+and two horizontal levels on the sums give
+
+- ``A0 = S[0] + S[1]``, ``E0 = S[0] - S[1]``, ``A1 = S[2] + S[3]``, ``E1 = S[2] - S[3]``
+- ``T = A0 + A1``, ``F = A0 - A1``.
+
+Each coded coefficient is quantized with its shift Q and field width N by
+``code = (coef + 2^(Q-1)) / 2^Q`` limited to the field's range, and
+reconstructed as ``code * 2^Q``. The allocation is the same for each colour.
+
+===========  ====  =====  ========  ====================  ==============
+Coefficient  Bits  Shift  Signed    Code range            Count
+===========  ====  =====  ========  ====================  ==============
+T            8     4      no        0 to 255              1
+F            7     5      yes       -64 to 63             1
+E0, E1       5     6      yes       -16 to 15             2
+H[0..3]      2     7      yes       -2 to 1               4
+V[0..3]      2     7      yes       -2 to 1               4
+D[0..3]      0     -      -         not coded             4
+===========  ====  =====  ========  ====================  ==============
+
+This is 41 bits a colour and 123 bits a block. The inverse uses the
+reconstructed coefficients (written with a prime) and D' = 0:
+
+- ``A0' = (T' + F') / 2``, ``A1' = (T' - F') / 2``
+- ``S'[0] = (A0' + E0') / 2``, ``S'[1] = (A0' - E0') / 2``, ``S'[2] = (A1' + E1') / 2``, ``S'[3] = (A1' - E1') / 2``
+- ``a' = clamp((S' + H' + V') / 4)``, ``b' = clamp((S' - H' + V') / 4)``,
+  ``c' = clamp((S' + H' - V') / 4)``, ``d' = clamp((S' - H' - V') / 4)`` for each pair.
+
+The error is the sum of ``|x - x'|`` over the 48 samples.
+
+4.4 Palette trial
+-----------------
+
+The sixteen pixels are taken in the order row 0 columns 0 to 7, then row 1
+columns 0 to 7. The key of a pixel is ``red + 2*green + blue``. Colour 0 is the
+first pixel in that order with the smallest key, and colour 1 the first with the
+largest key. For each pixel the distance to a colour is the sum of the absolute
+differences of its three samples. The pixel's index bit is 1 if its distance to
+colour 1 is smaller than its distance to colour 0, else 0, and its error is the
+smaller distance. The trial's error is the sum over the sixteen pixels.
+
+4.5 Trial order
+---------------
+
+The trials are numbered in their order of preference on equal error:
+
+=====  ===================================
+Trial  Mode
+=====  ===================================
+0      Palette
+1      Haar
+2+i    DPCM, step index i
+=====  ===================================
+
+4.6 Selection
+-------------
+
+In stepping A0 the winner is the trial with the lowest error, and on equal error
+the one with the lowest trial number.
+
+In stepping B0 the selector first finds the A0 winner and its error ``e_min``.
+If the palette's error is no larger than ``e_min + PALETTE_BIAS``, the palette
+wins; otherwise the A0 winner stands. With ``PALETTE_BIAS`` at 0 this is A0's rule.
+
+4.7 Code formats
+----------------
+
+Every code is 128 bits. Bits 127:126 give the mode, and unused bits are 0.
+
+=======  ===========  =========================================================================
+Mode     Bits 127:126 Content
+=======  ===========  =========================================================================
+DPCM     00           Bits 125:123 step index; bits 122:3 six channel fields of 20 bits, channel
+                      0 highest; bits 2:0 zero
+Haar     01           Bits 125:3 three colour fields of 41 bits, red highest; bits 2:0 zero
+Palette  10           Bits 125:102 colour 0, bits 101:78 colour 1 (each red in its top byte),
+                      bits 77:62 index bits (first pixel in bit 77), bits 61:0 zero
+=======  ===========  =========================================================================
+
+A DPCM channel field holds, from its top bit down, the 6-bit start code and the
+2-bit codes of columns 1 to 7. A Haar colour field holds, from its top bit down,
+T, F, E0, E1, H[0] to H[3] and V[0] to V[3], signed fields in two's complement.
+Code 11 in bits 127:126 is never produced.
+
+5 Pipeline and latency
+======================
+
+The edge that transfers a block's last beat is edge T. The table gives the place
+of the block at each edge up to the staging write.
+
+=======  ======================================================  ===========================
+Edge     Stage                                                   Place
+=======  ======================================================  ===========================
+T        Input register holds the beat; its line-0 word is ready  West channel
+T+1      Lane block buffer holds columns 6 and 7                 Lane
+T+6      DPCM recurrences hold column 7                          Lane
+T+7      All trial errors registered at the selector inputs;     Lane to corridor
+         DPCM codes copied to their hold registers
+T+8      Winner registered                                       Selector
+T+9      Lane packer holds the 128-bit code                      Lane, east end
+T+10     Pair write register                                     Beside the staging pair
+T+11     SRAM write edge                                         Staging
+=======  ======================================================  ===========================
+
+The latency to the staging write is 11 cycles, one under the limit of 12, and it
+is the same for every block. A lane takes one column a cycle and receives two, so
+with back-to-back beats a block's columns 0 to 7 pass its DPCM recurrences at
+edges T-1 to T+6. Blocks alternate between the lanes, so each lane works in every
+cycle of a second line and idles through a first line: one block every 8 cycles
+on average.
+
+A lane's next block arrives at T+5 to T+8. Its column pair 0 enters the block
+buffer at T+6 and its column 0 passes the recurrences at T+7. Each DPCM trial
+therefore copies its 120-bit code into a hold register at T+7, and the packer
+reads the copies. The Haar and palette trials have the whole block from T+1 and
+finish every read of the block buffer by the cycle that ends at T+6; a later
+stage that needs original samples carries them in its own registers.
+
+From the staging write to the code stream, the drain issues the SRAM read at the
+next edge, the read data is captured beside the SRAM one edge later, and the
+output register loads one edge after that. With the code stream idle,
+``m_axis_tvalid`` rises three edges after the staging write (T+14).
+
+6 Memories
+==========
+
+All eight memories are kit macros. At the slow corner their clock-to-output is
+5.15 to 5.45 ns for the 256x64 and 5.26 to 5.57 ns for the 256x48, so every
+output bit is captured by a flop beside the macro with no logic in between, and
+each macro's clock is balanced with its capture flops. Input hold at the slow
+corner is about 1.1 ns on ``A_DIN`` (up to 1.25 ns in the table) and 0.85 ns on
+``A_ADDR``, against about 0.35 ns of clock-to-output from the launching flop. It
+is met by delay cells beside the pin edge, about 1,000 sg13g2_dlygate4sd3_1 on
+the 536 data, address and enable inputs. The bit-mask inputs are tied to ones,
+the BIST inputs inactive and ``A_DLY`` to 1, as the kit's datasheet recommends.
+
+===========  ================================  =======================================================
+Instance     Macro                             Contents
+===========  ================================  =======================================================
+L0, L1       RM_IHPSG13_1P_256x48_c2_bm_bist   North bank: line-0 words of the even blocks (480 words at 1920)
+L2, L3       RM_IHPSG13_1P_256x48_c2_bm_bist   South bank: line-0 words of the odd blocks
+S0, S1       RM_IHPSG13_1P_256x64_c2_bm_bist   North pair: codes of the even blocks (S0 bits 127:64)
+S2, S3       RM_IHPSG13_1P_256x64_c2_bm_bist   South pair: codes of the odd blocks (S2 bits 127:64)
+===========  ================================  =======================================================
+
+Each staging pair is a 256-entry queue of codes, written by its own lane at most
+once every 8 cycles and read by the drain. A write has priority and a read waits
+one cycle. The drain takes the codes of a frame in raster order, which alternates
+between the pairs, starting at the north pair. Two block rows of a 1920-pixel
+frame fill 240 entries of a pair, written over 3,840 cycles at full rate, so a
+drained pair absorbs a stall of ``m_axis_tready`` of about 3,800 cycles (28 us)
+before the input is held.
+
+The drain learns each frame's geometry from a frame descriptor queue written by
+the input stage. A frame start writes the frame's blocks a row; the frame's close
+writes its final code count as a separate record. The drain sends a frame's
+codes while its count is still unknown, and ends the frame when the count is
+known and reached, then starts the next frame at the north pair. A close record is
+always written before the next frame's first code can reach staging (at least
+11 cycles later), so a frame that closes early never takes a code of the next.
+The queue has 8 entries; the input is held while five frames are outstanding
+(*Tamarisk-FMC encoder: interface*, section 6).
+
+7 Clocks, reset, modes and test
+================================
+
+There is one clock, ``clk``, and one reset, ``rst_n``. The modes are as follows.
+
+=========  ============  =============  ==========================================
+Mode       Clock period  ``test_mode``  ``scan_en``
+=========  ============  =============  ==========================================
+``func``   7.27 ns       0              0
+``shift``  20 ns         1              Free, so shift and capture are both timed
+=========  ============  =============  ==========================================
+
+``rst_n`` asserts every flop's asynchronous reset at once and is released by a
+two-stage synchronizer; ``test_mode`` bypasses the synchronizer. Every flop,
+data flops included, has the reset, since every IHP SG13G2 flop has a reset pin.
+The minimum reset length is 3 clock cycles: the asynchronous assertion clears
+every flop at once, and the two synchronizer stages and the first edge of every
+clock gate need the clock running for the release.
+
+Clock gating has two levels. A unit gate for each lane, the line-buffer
+captures, the staging and the configuration registers is instantiated in RTL
+through ``fmc_clock_gate``, and leaf gates are inferred by synthesis from
+register enables everywhere except in ``fmc_config``, whose registers hold
+their value through data multiplexers. Every gate is sg13g2_slgcp_1. Synthesis
+ties the leaf gates' ``SCE`` low, and the scan step connects ``SCE`` of every
+gate to ``scan_en``; sg13g2_lgcp_1, which has no test enable, is not used. The
+configuration gate opens on any transferred register write, and its leaves carry
+at most four sinks each. With no valid input only the input control and the
+clock trunk run.
+
+Scan uses sg13g2_sdfrbpq_1 in eight chains balanced within 2%, stitched by
+placement. No chain ends on a synchronizer's first stage.
+
+8 Floorplan
+===========
+
+The outline follows the area at RTL freeze. The estimate below sizes it until
+then.
+
+=================================================================  ==============
+Item                                                               Area (um2)
+=================================================================  ==============
+4 x 256x48 (596.48 x 118.78 um)                                    283,400
+4 x 256x64 (784.48 x 118.78 um)                                    372,720
+Standard cells at 31,000 instances, with scan, hold cells and tree  830,000
+Core at 52% utilization ((cells + macros) / core)                  2,860,000
+Core at 1.5:1                                                      about 2,070 x 1,380 um
+=================================================================  ==============
+
+The macros stand in four rows, each with a line-buffer SRAM at its west end and a
+staging SRAM at its east end, with every pin edge facing logic.
+
+=====================================  ========  ===========  =========
+Row                                    SRAMs     Orientation  Pins face
+=====================================  ========  ===========  =========
+A, on the north edge                   L0, S0    R0           south
+B, centre                              L1, S1    MX           north
+C, centre, back to back with B         L2, S2    R0           south
+D, on the south edge                   L3, S3    MX           north
+=====================================  ========  ===========  =========
+
+Rows B and C are set back 150 um from the west and east edges. With a core of
+2,070 x 1,380 um this leaves a north and a south band of 1,380/2 - 2 x 118.78 =
+452 um each, a west and an east channel of 150 um at mid-height, and a corridor of
+2,070 - 300 - 596.48 - 784.48 = 389 um between the line-buffer and staging
+columns. Below Metal5 the macros block vertical routing, so north-south traffic
+uses the channels and the corridor.
+
+Data flows west to east. The input stage sits in the west channel with the
+pixel pins at mid-height of the west edge. It feeds the north bank and lane 0 in
+the north band, and the south bank and lane 1 in the south band. Each lane lies
+in the middle of its band with its packer and staging pair at the east end. The
+selector and ``fmc_config`` sit together in the corridor at mid-height, with
+free space kept around them for ECO-1. The output stage sits in the east channel
+with the code pins at mid-height of the east edge. Clock, reset and scan pins are
+on the south edge within the corridor, and the clock trunk runs up the corridor.
+Soft blockages keep the placer out of macro channels narrower than 40 um.
+
+9 Power grid
+============
+
+The block uses Metal1 to TopMetal1. Metal1 rails follow the rows. Vertical
+TopMetal1 straps are the block's supply pins. Metal5 straps cross each SRAM's
+Metal4 supply pins in a macro grid and join TopMetal1. The chip grid is taken to
+be horizontal TopMetal2 straps at a 150 um pitch, and the block is fed at their
+crossings with its TopMetal1 straps. Static drop is at most 3% of the supply on
+each rail; this is the block's whole share, since the chip grid's drop is the
+chip's.
+
+10 Timing
+=========
+
+Mission mode uses a 7.27 ns clock, 220 ps setup and 50 ps hold uncertainty, and
+5% early and late derates on cells and nets. Pixel stream inputs have 2.9 ns
+input delay and ``s_axis_tready`` 2.9 ns output delay. Code stream outputs have
+3.6 ns output delay and ``m_axis_tready`` 3.6 ns input delay. Minimum delays are
+0. All port delays count from the mean clock arrival. The stream ports are
+registered at the port, and the port registers sit on balanced branches within
+300 ps of the mean arrival. In shift mode the scan ports have 6 ns input and
+output delay. No multicycle or false path is planned beyond the reset
+synchronizer's input and the static ``test_mode``.
+
+Insertion delay is at most 2.7 ns and skew at most 0.6 ns, over every register
+and SRAM clock pin at the slow corner with extracted parasitics and the 5% late
+derate. Clock gates are held by their clock-gating checks, not by the skew
+figure. The budget before derate is given below.
+
+=============  ==========
+Segment        Budget
+=============  ==========
+Trunk          0.50 ns
+Branch         0.40 ns
+Unit gate      0.35 ns
+Local tree     0.75 ns
+Leaf gate      0.35 ns
+Leaf buffers   0.15 ns
+Total          2.50 ns (2.63 ns with the 5% derate)
+=============  ==========
+
+Idle standard-cell power, with the clock running and no valid input, is at most
+15% of the sustained-workload figure, both at the typical corner on the final
+netlist with extracted parasitics.
+
+11 ECO-1
+========
+
+In stepping B0 the selector prefers the palette by ``PALETTE_BIAS`` (section
+4.6). This adds 8 flops and about 100 gates in ``fmc_selector``. The flops hang
+on two existing leaves of the configuration gate, beside the selector, and join
+an existing scan chain. The change is a patch in ``eco/`` applied to a copy of
+the RTL, and a scripted ECO on the routed A0 database that places at most 300
+new or moved cells near the selector. SRAM placement, the power grid, the clock
+tree and the pins do not change.

@@ -1,0 +1,53 @@
+# ============================================================================
+# fmc_enc.toml  Sign-off configuration of stepping A0
+# ============================================================================
+include = "signoff/fmc_enc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/fmc_enc/1_synth.v"
+odb   = "build/fmc_enc/6_final.odb"
+gds   = "build/fmc_enc/6_final.gds"
+
+# ---- Kit SRAMs ---------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ---- Modes -------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fmc_enc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fmc_enc_shift.sdc"]
+
+# ---- Scan --------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chain stitching and the test enables of the clock gates are added after synthesis"
+
+# ---- Crossings ---------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the asynchronous reset input is released through the two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizer so the tester controls the reset directly"
+
+# ---- Power -------------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns  = "busy_start_ns"
+to_ns    = "busy_end_ns"
