@@ -51,3 +51,14 @@ reason = "test_mode bypasses the reset synchronizer so the tester controls the r
 workload = "test=workload"
 from_ns  = "busy_start_ns"
 to_ns    = "busy_end_ns"
+
+# ---- Structure ---------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tlast"]
+reason = "framing counts beats against FRAME_WIDTH, so the end-of-line flag is not read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in"]
+reason = "scan chains are stitched after synthesis; until then the chain inputs drive nothing"

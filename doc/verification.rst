@@ -1,0 +1,324 @@
+.. ============================================================================
+.. verification.rst  Test plan of the encoder's top-level testbench
+.. ============================================================================
+
+==========================================
+Tamarisk-FMC encoder: verification
+==========================================
+
+The encoder is verified at its ports by one self-checking testbench,
+``fmc_enc_tb`` (``tb/fmc_enc_tb.sv``), against a Python reference model. The
+model and the bench are written from *Tamarisk-FMC encoder: specification* and
+*Tamarisk-FMC encoder: interface*, not from the RTL. Every run replays a
+stimulus file and compares every code, ``m_axis_tuser`` and ``m_axis_tlast``, in
+order, with an expected file. Both files are written by the vector generator
+from the model. The bench leaves the design's parameters at their defaults
+(``DPCM_STEPS`` = 4), does not reach inside the design and writes no files.
+
+1 Reference model
+=================
+
+``model/fmc_model.py`` uses the Python standard library only. Its functions are
+importable, and the vector generator uses them directly.
+
+=======================  ===========================================================================
+Function                 Behaviour
+=======================  ===========================================================================
+``encode_block(x)``      Returns ``(code, errors, winner)`` for one block ``x[row][col][colour]``, with
+                         the trials in the direct form of specification section 4, errors indexed by
+                         trial number and the A0 selection. ``dpcm_steps`` is a parameter (default 4).
+``StreamModel``          Takes pixel beats, register writes and resets in transfer order and gives
+                         the codes with their flags, following interface sections 3 to 5 and 7.
+``code_stream(beats)``   The same for a list of beats, returning ``(code, tuser, tlast)`` tuples.
+=======================  ===========================================================================
+
+The self-test encodes hand-worked blocks and compares the winner, the error of
+each trial and the code. It is run as ``python3 -m model.fmc_model`` or
+``python3 model/fmc_model.py FILE`` and exits with status 1 on any difference,
+on an unparsed line or on a file with no examples. The examples, in
+``tests/cases/model_examples.txt``, are listed below.
+
+=========  =====================================================================================
+Example    What it checks
+=========  =====================================================================================
+flat       Palette and Haar both exact, so the tie goes to the palette; DPCM errors of all steps
+twocol     Black over white: palette exact, Haar V limited to -2, DPCM clamped at 0 and at 255
+ramp       Grey ramp in steps of 10: DPCM step 8 wins, with the full DPCM code
+columns    Black and white columns: Haar H limited to -2, palette index bits on odd columns
+=========  =====================================================================================
+
+``tests/cases/model_examples_bad.txt`` is the same file with one wrong error
+value. The self-test must fail on it.
+
+2 Vectors
+=========
+
+``model/gen_cases.py`` writes, for each case, ``tests/cases/NAME.stim.hex`` and
+``tests/cases/NAME.codes.hex``. It is run from the project root as
+``python3 model/gen_cases.py``, its seeds are fixed, and the first line of every
+file names the command. The second line of each code file gives the code count
+and how often each trial wins. The files are read with ``$readmemh``.
+
+A stimulus record is 104 bits (26 hex digits). Its fields are as follows.
+
+===========  ===================================================================================
+Bits         Field
+===========  ===================================================================================
+103:100      Kind (table below)
+99:98        ``s_axis_tuser`` of a beat
+97           ``s_axis_tlast`` of a beat
+96           The beat closes its frame (last beat of the frame)
+95           The beat closes the open frame early (a start of frame inside a frame)
+94           Staging pair of the block that the beat completes (column parity)
+91:72        Code record number + 1 of the block that the beat completes, or parameter A
+71:52        Code count of the frame that the beat closes
+47:0         ``s_axis_tdata`` of a beat, or parameter B
+===========  ===================================================================================
+
+The record kinds are listed below. Only kinds 0 and 1 are beats; the others
+steer the bench.
+
+=====  ===============  ====================================================================
+Kind   Name             Action
+=====  ===============  ====================================================================
+0      Pixel beat       Presented until transferred
+1      Register write   Presented until transferred
+2      Idle             ``s_axis_tvalid`` low for A cycles
+3      Reset            After B cycles, ``rst_n`` low for A cycles; the next beat is presented
+                        during the reset
+4      Ready mode       ``m_axis_tready`` always high (A = 0) or high with probability B/256
+5      Stall            ``m_axis_tready`` low for the next A cycles
+6      Gap mode         No gaps (A = 0), or a gap before a beat with probability B[7:0]/256,
+                        of 1 to B[15:8] cycles
+7      Drain            Wait until the first A code records have been transferred, then B cycles
+8      Marker           Start (A = 1) or end (A = 2) of the measured frames of the workload
+9      Idle window      No valid input for A ns, timed for the idle power figure
+10     Write when held  Present the next record, a write inside an open frame, at the first
+                        beat boundary where ``s_axis_tready`` is low, within A beats
+15     End              Wait for every expected code, then 64 cycles with nothing more
+=====  ===============  ====================================================================
+
+A code record is 136 bits (34 hex digits): bits 135:132 give the kind (0 a code,
+1 the boundary of a reset, F the end), bit 131 the staging pair, bit 129
+``m_axis_tlast``, bit 128 ``m_axis_tuser`` and bits 127:0 the code. A write when
+held may float among the beats of its frame because a geometry write inside a
+frame changes nothing before the next frame start.
+
+The image content changes every 32 columns and every block row, so that each
+frame mixes every mode. The content types are listed below with the share of
+wins of each trial, measured by the model over 384 blocks of each type alone.
+
+===============  ============================================  ===================================
+Content          Pixels                                        Wins
+===============  ============================================  ===================================
+gradient         Triangle-wave ramps along the line            DPCM4 61%, DPCM2 21%, DPCM8 14%,
+                                                               Haar 4%
+gradient2d       Ramps along the line and down the frame       DPCM4 65%, DPCM2 22%, DPCM8 12%
+fine_noise       Gradient with noise of +-2                    DPCM4 57%, DPCM8 25%, DPCM2 17%,
+                                                               Haar 1%
+noise            Gradient with noise of +-12                   DPCM8 95%, DPCM16 4%
+text             Two colours in a bit pattern                  Palette 100%
+flat             One colour (palette and Haar tie)             Palette 100%
+extreme          Samples of 0, 1, 254 and 255                  Haar 52%, palette 47%, DPCM16 1%
+random           Uniform random samples                        Haar 99%, DPCM16 1%
+===============  ============================================  ===================================
+
+The wins per case, as printed by the generator, are given below.
+
+=============  =====  =======  ====  =====  =====  =====  ======
+Case           Codes  Palette  Haar  DPCM2  DPCM4  DPCM8  DPCM16
+=============  =====  =======  ====  =====  =====  =====  ======
+workload       5760   1784     1112  381    1394   1031   58
+small          238    62       56    16     50     52     2
+early_close    1892   580      366   94     464    376    12
+descriptor     266    62       68    3      74     57     2
+config         1994   608      383   133    487    362    21
+reset          439    146      76    34     87     93     3
+random_s1      1981   620      368   121    458    396    18
+random_s2      2076   649      393   107    529    379    19
+random_s3      1819   565      345   118    453    328    10
+=============  =====  =======  ====  =====  =====  =====  ======
+
+``bad_code`` is the ``small`` case with bit 40 of its fourth code inverted. The
+bench must report ``BENCH FAIL`` on it.
+
+3 Testbench
+===========
+
+3.1 Stimulus
+------------
+
+The clock period is taken from ``+period_ns`` (7.27 ns if absent). ``rst_n`` is
+pulled low 1 ps after time 0, so that every flop is cleared before the first
+clock edge, and every later reset comes from the stimulus. Every input is driven
+at the falling edge of ``clk`` and every port is sampled at the rising edge.
+``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+
+A beat stays presented until it is transferred. Random gaps on ``s_axis_tvalid``
+and random ``m_axis_tready`` come from two xorshift generators seeded by
+``+seed`` (default 1), so a run repeats exactly. While ``s_axis_tvalid`` is low
+in random gap mode, ``s_axis_tdata``, ``s_axis_tuser`` and ``s_axis_tlast`` carry
+random values, and they are held at 0 otherwise. Register writes carry random
+values in the data bits that are not index or value, and a random
+``s_axis_tuser[0]``.
+
+3.2 Checks
+----------
+
+The checks made in every run are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Check
+     - Rule
+   * - Every code, ``m_axis_tuser`` and ``m_axis_tlast`` equals the expected record, in order
+     - Specification 4, interface 5
+   * - No code arrives that is not expected, also during the 64 cycles after the last
+     - Interface 5
+   * - No code arrives before its block's last beat
+     - Interface 9
+   * - ``m_axis_tvalid`` stays high and ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` stay unchanged
+       while ``m_axis_tready`` is low
+     - Interface 1
+   * - While ``rst_n`` is low, ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast`` and
+       ``scan_out`` are low
+     - Interface 7
+   * - ``s_axis_tready`` and ``m_axis_tvalid`` stay low for three edges after ``rst_n`` rises, and
+       ``s_axis_tready`` is high in the fourth cycle, where the beat presented through the reset is
+       transferred
+     - Interface 7
+   * - The codes of a segment that ends in a reset arrive as a prefix of that segment, and none arrives after
+       the reset
+     - Interface 7
+   * - ``m_axis_tvalid`` rises exactly at edge 14 for a block whose earlier codes were all transferred by edge
+       11, with ``m_axis_tready`` high at edges 1 to 14
+     - Interface 9
+   * - ``s_axis_tready`` is low only where, at one of the two preceding edges, a staging pair can hold 255 or
+       more entries or five or more frames can be outstanding
+     - Interface 6
+   * - A write when held is presented while ``s_axis_tready`` is low, within its beat limit
+     - Interface 2
+
+The hold check counts a block in its pair from the edge of its last beat until
+its code is transferred, and a frame from its start beat until its close and its
+last code have been transferred. These are upper bounds of the interface's
+counts, which end at the read-out from staging, so the check never fails a
+design that follows the rule. A frame is counted for 24 cycles more, because the
+drain's delay in retiring a frame with no codes left is not part of the
+interface. The check cannot show that the input is held early enough; an
+overflow shows instead as wrong codes.
+
+3.3 Figures
+-----------
+
+The workload run prints the figures below after its checks. A figure that
+cannot be computed fails the run.
+
+========================  ================================================================================
+Figure                    Definition
+========================  ================================================================================
+``cycles_per_block``      Edges from the first to the last transferred pixel beat of the back-to-back
+                          frames, plus one, over the blocks of those frames
+``block_latency_cycles``  Largest edge count from a block's last beat to the rise of ``m_axis_tvalid``
+                          among the blocks timed by the latency check, less 3 (interface 9)
+``busy_start_ns``         Time of the first transferred pixel beat of the back-to-back frames
+``busy_end_ns``           Time of the last transferred pixel beat of those frames
+``idle_start_ns``         Start of the idle window, after every code has been transferred
+``idle_end_ns``           End of the idle window, at least 2.5 us later, with the clock running,
+                          ``s_axis_tvalid`` low, the data inputs at 0 and ``m_axis_tready`` high
+========================  ================================================================================
+
+3.4 Failure and end of run
+--------------------------
+
+Every failed check prints a line that begins ``BENCH FAIL`` with the edge count
+and the time, and the run stops after eight. A missing or malformed vector file,
+a missing ``+test``, a case that does not begin with a reset, 20,000 cycles
+without a transfer outside an intended wait, and more than 2,000,000 cycles each
+stop the run with ``BENCH FAIL``. A run that ends with every expected code
+received and no failure prints ``BENCH PASS`` as its last line. ``+trace``
+prints every transfer.
+
+4 Runs
+======
+
+Each run is named by ``+test=NAME``. The random run takes its case from its seed
+(``random_s1`` for ``+seed=1``). The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 32 16
+
+   * - Run
+     - Drives
+     - Checks in particular
+     - Covers
+   * - ``workload``
+     - ``FRAME_HEIGHT`` = 16 by a write, then three 1920x16 frames back to back with no gaps, stalls of 3,800
+       cycles in frame 1 and across the end of frame 2, then a 2.5 us idle window
+     - Every code of 24 full-width block rows, the figures of section 3.3, the latency of every idle-drain
+       block
+     - R1, R3, R6; interface 5, 6, 9
+   * - ``small``
+     - 16x2 to 128x8 frames back to back, writes between frames and inside open frames, random gaps and
+       ``m_axis_tready``, two frames with ``s_axis_tlast`` at random beats
+     - 24 16x2 frames back to back with the input never held, blocks assembled by beat count alone
+     - R3; interface 3, 4
+   * - ``early_close``
+     - A 1920x1080 frame cut after 241 codes, then 1920x2 and 16x2 frames, again with a stall; zero-code
+       frames; cuts in line 0, in line 1, at a row end and on a row's last beat but one; beats outside frames;
+       a mode change to 1280x720 written inside a 1920x1080 frame
+     - Flags of the next frame's codes, no ``m_axis_tlast`` on a cut row, zero-code frames, dropped beats
+     - C1, R3; interface 4, 5, 8
+   * - ``descriptor``
+     - Fourteen 16x2 frames during a 3,800-cycle stall; thirty frames of repeated early starts (zero-code, cut
+       and whole) during a second stall; forty more with random traffic
+     - The input held on the frame limit, flags after the stalls
+     - C2; interface 6, 8
+   * - ``config``
+     - Last write wins; writes with other bits and ``tuser[0]`` set; illegal widths, heights and indices 2, 3,
+       0x10, 0x40, 0x80, 0x81, 0xFF; writes in line 0, in line 1 mid-block and on a frame's last beat but one;
+       writes while older codes are queued; a 1920x16 frame under an 8,000-cycle stall with a width write
+       presented while the input is held
+     - Illegal values and indices ignored, a write inside a frame applies to the next frame, the held write
+       waits and takes effect
+     - C5; interface 2, 3, 8
+   * - ``reset``
+     - Twelve resets of 3 or 4 cycles: mid-frame, mid-drain with codes queued, half a cycle after a width
+       write, with a write presented through the reset, and six from random traffic after a random delay
+     - Outputs in reset, ``s_axis_tready`` in the fourth cycle, dropped codes, reset values of both geometry
+       registers, no frame open after a reset
+     - Interface 7, 8
+   * - ``random`` (three seeds)
+     - Random geometries, legal and illegal writes, cut and whole frames, stray beats, idles, stalls up to
+       3,800 cycles, gaps and resets
+     - Everything above in random combinations
+     - R1, R3
+
+The bench's plus-arguments for the sign-off configuration are ``+test=workload``,
+``+test=small``, ``+test=early_close``, ``+test=descriptor``, ``+test=config``,
+``+test=reset``, ``+test=random +seed=1``, ``+test=random +seed=2`` and
+``+test=random +seed=3``. The sign-off adds ``+period_ns`` last. The bench takes
+its vectors from ``tests/cases`` relative to the project root. The nine runs
+together simulate about 176,000 cycles.
+
+5 Not covered
+=============
+
+The bench does not cover the following.
+
+- Stepping B0: ``PALETTE_BIAS`` and its boundary at edge C - 6 (finding C4). In
+  A0 the bench checks only that writes to index 2 change nothing.
+- ``DPCM_STEPS`` other than 4. The model takes the setting as a parameter, but
+  no vectors are generated for other values.
+- Scan shift and capture, ``test_mode`` and the reset synchronizer bypass. The
+  scan shift simulation covers them.
+- Unknown values. Verilator simulates two states, so the four-state run after
+  reset covers them.
+- Frames taller than 16 lines at full width, and any frame of more than 4,000
+  beats in the random runs, are only run cut early.
+- The exact edge at which ``s_axis_tready`` falls under backpressure. Only the
+  absence of holds without cause and the absence of lost codes are checked.
+- Reset lengths above 6 cycles.
