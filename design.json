@@ -50,7 +50,9 @@
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=selector",
+      "+test=framing"
     ],
     "timescale": "1ns/1ps"
   },

@@ -44,6 +44,8 @@ Both streams follow the AXI4-Stream handshake: a beat is transferred on a rising
 edge at which ``tvalid`` and ``tready`` are both high. The encoder never lowers
 ``m_axis_tvalid`` or changes ``m_axis_tdata``, ``m_axis_tuser`` or
 ``m_axis_tlast`` while a code waits for ``m_axis_tready``, except through reset.
+While ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tuser`` and
+``m_axis_tlast`` hold the values of the last code offered, or 0 after reset.
 
 2 Pixel and register beats
 ==========================

@@ -123,6 +123,18 @@ extreme          Samples of 0, 1, 254 and 255                  Haar 52%, palette
 random           Uniform random samples                        Haar 99%, DPCM16 1%
 ===============  ============================================  ===================================
 
+The ``selector`` case does not use this content. Its blocks are searched in
+the model so that every ordering of the two best trials occurs: for each ordered
+pair of trials (a, b), a block on which a wins with a lower error and b is the
+runner-up, and for each pair a < b, a block on which a and b share the lowest
+error, so that a wins on the tie order. The runner-up is the trial that would
+win with the winner left out. The search starts from blocks whose six channels
+are each flat, a ramp, faint noise, a step or random, and changes one sample,
+one pixel or one channel at a time while the distance to the wanted ranking does
+not grow, with a fixed seed. It reaches all 45 rankings (30 ordered pairs and 15
+ties), which the generator checks again on each block and lists in comment lines
+of ``selector.codes.hex``. The generator stops if a block ranks otherwise.
+
 The wins per case, as printed by the generator, are given below.
 
 =============  =====  =======  ====  =====  =====  =====  ======
@@ -137,10 +149,16 @@ reset          439    146      76    34     87     93     3
 random_s1      1981   620      368   121    458    396    18
 random_s2      2076   649      393   107    529    379    19
 random_s3      1819   565      345   118    453    328    10
+selector       182    41       36    32     28     25     20
+framing        4594   1431     863   275    1098   880    47
 =============  =====  =======  ====  =====  =====  =====  ======
 
 ``bad_code`` is the ``small`` case with bit 40 of its fourth code inverted. The
-bench must report ``BENCH FAIL`` on it.
+bench must report ``BENCH FAIL`` on it. ``output_idle_zero.patch`` is a bad
+design for the idle-hold check. Applied with ``patch -p1`` to a copy of the RTL,
+it clears the code stream outputs whenever the output register is free and
+empty, and the bench must report ``BENCH FAIL`` with ``while m_axis_tvalid was
+low`` in every run that sends a code.
 
 3 Testbench
 ===========
@@ -200,6 +218,9 @@ The checks made in every run are listed below.
      - Interface 6
    * - A write when held is presented while ``s_axis_tready`` is low, within its beat limit
      - Interface 2
+   * - While ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` equal the
+       last code offered, or 0 after reset
+     - Interface 1
 
 The hold check counts a block in its pair from the edge of its last beat until
 its code is transferred, and a frame from its start beat until its close and its
@@ -296,13 +317,27 @@ Each run is named by ``+test=NAME``. The random run takes its case from its seed
        3,800 cycles, gaps and resets
      - Everything above in random combinations
      - R1, R3
+   * - ``selector``
+     - A 720x2 frame of the 45 searched blocks, each twice in a row so that both lanes judge it, then the
+       same blocks with the lanes swapped, random gaps and a random code stream
+     - Every ordered pair of winner and runner-up, and every tie, in both lanes
+     - Specification 4.5, 4.6
+   * - ``framing``
+     - Complete 16x32, 16x34 and 16x2046 frames, each followed by 16 beats with no frame open; at widths 16
+       and 64, back-to-back frames cut by a start beat in place of beats 1 to 4 of line 0, of every beat of
+       the last block of line 0 and of line 1, and of beats 0 to 3 of line 2, each followed by a complete
+       frame; 1920x4 frames cut in place of beats 512 to 519 of line 1, followed by 64x4 frames
+     - Frame close at every height bit up to 1023 block rows, dropped beats after a tall frame, no stale
+       line-buffer word after a cut against reads in flight in either bank and either SRAM of a bank
+     - Interface 3, 4, 8
 
 The bench's plus-arguments for the sign-off configuration are ``+test=workload``,
 ``+test=small``, ``+test=early_close``, ``+test=descriptor``, ``+test=config``,
-``+test=reset``, ``+test=random +seed=1``, ``+test=random +seed=2`` and
-``+test=random +seed=3``. The sign-off adds ``+period_ns`` last. The bench takes
-its vectors from ``tests/cases`` relative to the project root. The nine runs
-together simulate about 176,000 cycles.
+``+test=reset``, ``+test=random +seed=1``, ``+test=random +seed=2``,
+``+test=random +seed=3``, ``+test=selector`` and ``+test=framing``. The
+sign-off adds ``+period_ns`` last. The bench takes its vectors from
+``tests/cases`` relative to the project root. The eleven runs together simulate
+about 219,000 cycles.
 
 5 Not covered
 =============
@@ -318,7 +353,47 @@ The bench does not cover the following.
 - Unknown values. Verilator simulates two states, so the four-state run after
   reset covers them.
 - Frames taller than 16 lines at full width, and any frame of more than 4,000
-  beats in the random runs, are only run cut early.
+  beats in the random runs, are only run cut early. Complete frames up to 2,046
+  lines are run at width 16 only.
 - The exact edge at which ``s_axis_tready`` falls under backpressure. Only the
   absence of holds without cause and the absence of lost codes are checked.
 - Reset lengths above 6 cycles.
+
+6 Known survivors
+=================
+
+With the default draw the bench catches 29 of 30 mutants over all modules and 18
+of 20 in control logic. The three survivors are listed below. Each changes no
+value that reaches a port, for the reason given, so no test can show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - ``fmc_input.sv`` line 183, ``!frame_start`` stuck at 1 in ``push`` of the south bank
+     - The mutant writes a word of a read in flight into the prefetch FIFO at the frame start. The same edge
+       clears the FIFO's count and pointers, so the word is left in a slot that the next push overwrites
+       before any pop reads it (a pop needs a count above 0, an assertion in ``fmc_input`` that holds in
+       every run). The ``framing`` run cuts frames in every cycle of a south-bank read and passes with
+       this mutant.
+   * - ``fmc_haar_trial.sv`` line 104, load condition ``block_stage[0]`` inverted for ``vertical`` of column
+       pair 3 (colour 0, lane 0)
+     - The register then loads at every lane clock edge except T+2, so it takes a stale pair 3 at T+1 and the
+       block's own at T+3. The block buffer keeps pair 3 from T+1 until the lane's next pair 3, at T+9 at the
+       earliest, and every edge from T+3 to T+8 loads the same value. The detail codes are read only by the
+       stage 3 error at T+5 and by the packer at T+9, which see the value of a correct load. The same change
+       on the pair sum of column pair 3, which stage 1 reads at T+3, was simulated and fails every run.
+   * - ``fmc_palette_trial.sv`` line 68, load condition ``block_stage[0]`` inverted for ``high_at`` of the
+       first round of pixels 2 and 3 (lane 1)
+     - The register loads at T+1 instead of T+2. Pixels 2 and 3 are column pair 1, which is in the block
+       buffer by T-1, because the pairs of a block arrive in order and pair 3 arrives at T+1. The value
+       loaded at T+1 is therefore the one a correct load takes at T+2, and its only reader, stage 1, loads at
+       T+3. The same change on the first round of pixels 6 and 7 (column pair 3) was simulated and fails nine
+       of the eleven runs.
+
+The edges are those of *Tamarisk-FMC encoder: specification*, section 5, with T
+the edge that transfers the block's last beat. The sign-off's equivalence proof
+does not settle these mutants within its time limit, so they count as survivors.
+

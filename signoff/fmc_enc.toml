@@ -62,3 +62,12 @@ reason = "framing counts beats against FRAME_WIDTH, so the end-of-line flag is n
 what   = "unread_input"
 names  = ["scan_in"]
 reason = "scan chains are stitched after synthesis; until then the chain inputs drive nothing"
+
+# ---- Faults ------------------------------------------------------------------
+[[fault]]
+patch = "tests/cases/faults/small_code_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/output_idle_zero.patch"
+fails = "bench"

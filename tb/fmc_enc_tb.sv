@@ -648,6 +648,7 @@ module fmc_enc_tb;
   bit           hold_allowed_2;
   bit           code_waiting;
   logic [130:0] waiting_code;
+  logic [129:0] offered_code;
   int           ready_low_edge;
   int           quiet_cycles;
   int           ready_low_cycles;
@@ -703,6 +704,7 @@ module fmc_enc_tb;
     hold_allowed_2 = 1'b0;
     code_waiting = 1'b0;
     waiting_code = '0;
+    offered_code = '0;
     ready_low_edge = -1;
   endtask
 
@@ -862,6 +864,7 @@ module fmc_enc_tb;
       if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || m_axis_tuser !== 1'b0
           || m_axis_tlast !== 1'b0 || scan_out !== 8'd0)
         fail("an output is not low while rst_n is low");
+      offered_code = '0;
       quiet_cycles = 0;
       return;
     end
@@ -902,6 +905,13 @@ module fmc_enc_tb;
     end
     code_waiting = m_axis_tvalid && !m_axis_tready;
     waiting_code = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+
+    // Idle code stream holds the last code offered, or 0 after reset
+    if (m_axis_tvalid)
+      offered_code = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    else if ({m_axis_tuser, m_axis_tlast, m_axis_tdata} !== offered_code)
+      fail($sformatf("code stream changed to %h tuser %0d tlast %0d while m_axis_tvalid was low",
+                     m_axis_tdata, m_axis_tuser, m_axis_tlast));
 
     if (m_axis_tvalid && expect_index < code_end && first_valid[expect_index] < 0)
       first_valid[expect_index] = edge_count;
