@@ -45,6 +45,9 @@ module fmc_lane #(
   logic                      accumulate;
   logic                      accumulate_first;
   logic [5:0]                block_stage;
+  logic [1:0]                read_pair;
+  logic                      pair_arrived;
+  logic [95:0]               pair_pixels;
 
   logic [63:0]               palette_code;
   logic [122:0]              haar_code;
@@ -56,6 +59,7 @@ module fmc_lane #(
   // packer. The lane's own flags keep the gate open for the edge at which they
   // clear, and a stored column is always due while column_valid is high.
   assign clock_enable = pair_valid
+                      | pair_arrived
                       | column_valid
                       | accumulate
                       | (|block_stage)
@@ -97,6 +101,32 @@ module fmc_lane #(
       pairs_stored <= '0;
     end else if (pair_valid) begin
       pairs_stored <= 3'(pair_index) + 3'd1;
+    end
+  end
+
+  // ---- Pair read ----------------------------------------------------------------
+
+  // The Haar and palette trials take one column pair a cycle from the buffer:
+  // each pair in the cycle after it is loaded, then pairs 0 to 3 again in the
+  // cycles that end at T+3 to T+6. No pair is loaded in the cycles that end at
+  // T+2 to T+5, so the count from pair 3 gives the second pass.
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pair    <= '0;
+      pair_arrived <= 1'b0;
+    end else begin
+      read_pair    <= pair_valid ? pair_index : read_pair + 2'd1;
+      pair_arrived <= pair_valid;
+    end
+  end
+
+  always_comb begin
+    pair_pixels = '0;
+    for (int pair = 0; pair < 4; pair++) begin
+      if (read_pair == 2'(pair)) begin
+        pair_pixels = {block_buffer[24*(9 + 2*pair) +: 24], block_buffer[24*(8 + 2*pair) +: 24],
+                       block_buffer[24*(1 + 2*pair) +: 24], block_buffer[24*(2*pair) +: 24]};
+      end
     end
   end
 
@@ -183,7 +213,9 @@ module fmc_lane #(
   fmc_palette_trial u_palette (
     .clk          (lane_clk),
     .rst_n        (rst_n),
-    .block_pixels (block_buffer),
+    .pair_pixels  (pair_pixels),
+    .pair_index   (read_pair),
+    .pair_arrived (pair_arrived),
     .block_stage  (block_stage),
     .code         (palette_code),
     .error        (errors[0 +: 14])
@@ -192,7 +224,9 @@ module fmc_lane #(
   fmc_haar_trial u_haar (
     .clk          (lane_clk),
     .rst_n        (rst_n),
-    .block_pixels (block_buffer),
+    .pair_pixels  (pair_pixels),
+    .pair_index   (read_pair),
+    .pair_arrived (pair_arrived),
     .block_stage  (block_stage),
     .code         (haar_code),
     .error        (errors[14 +: 14])
@@ -236,13 +270,18 @@ module fmc_lane #(
   // Pairs of a block arrive in order. The next block of a lane starts no
   // earlier than T+5, which every stage register and the DPCM hold depend on.
   // Every column is in the recurrences by T+6, and the gate is open whenever
-  // a column is due.
+  // a column is due. The Haar and palette trials read pair 3 in the cycle
+  // that ends at T+2 and pairs 0 to 3 again in those that end at T+3 to T+6.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(pair_valid && pair_index != 2'd0) || 3'(pair_index) == pairs_stored);
       assert (!(pair_valid && (|block_stage[3:0])));
       assert (!block_stage[4] || !sequencing);
       assert (!column_ready || clock_enable);
+      assert (!block_stage[0] || (pair_arrived && read_pair == 2'd3));
+      for (int stage = 1; stage < 5; stage++) begin
+        assert (!block_stage[stage] || read_pair == 2'(stage - 1));
+      end
     end
   end
 

@@ -3,14 +3,16 @@
 // ============================================================================
 
 module fmc_palette_trial (
-  input  logic         clk,
-  input  logic         rst_n,
+  input  logic        clk,
+  input  logic        rst_n,
 
-  input  logic [383:0] block_pixels,
-  input  logic [5:0]   block_stage,
+  input  logic [95:0] pair_pixels,
+  input  logic [1:0]  pair_index,
+  input  logic        pair_arrived,
+  input  logic [5:0]  block_stage,
 
-  output logic [63:0]  code,
-  output logic [13:0]  error
+  output logic [63:0] code,
+  output logic [13:0] error
 );
 
   function automatic logic [9:0] key(input logic [23:0] value);
@@ -30,175 +32,211 @@ module fmc_palette_trial (
     return sum;
   endfunction
 
-  logic [7:0][9:0]  low_key;
-  logic [7:0][3:0]  low_number;
-  logic [7:0][9:0]  high_key;
-  logic [7:0][3:0]  high_number;
-  logic [1:0][9:0]  final_low_key;
-  logic [1:0][3:0]  final_low_number;
-  logic [1:0][9:0]  final_high_key;
-  logic [1:0][3:0]  final_high_number;
-  logic [23:0]      colour0;
-  logic [23:0]      colour1;
-  logic [15:0]      index;
-  logic [15:0][9:0] pixel_error;
-  logic [1:0][12:0] half_error;
+  // Pair position k is row k/2, column 2*pair_index + k%2
+  logic [3:0][23:0] pixel;
+  logic [3:0][9:0]  pixel_key;
 
-  // ---- Stage 0: keys and first round (T+2) ------------------------------------
+  for (genvar position = 0; position < 4; position++) begin : gen_pixel
+    assign pixel[position]     = pair_pixels[24*position +: 24];
+    assign pixel_key[position] = key(pixel[position]);
+  end
 
-  // Every round keeps the earlier pixel on equal keys, so the winners are the
-  // first pixels with the smallest and the largest key.
-  for (genvar pair = 0; pair < 8; pair++) begin : gen_first_round
-    logic [9:0] left;
-    logic [9:0] right;
-    logic [9:0] low;
-    logic [3:0] low_at;
-    logic [9:0] high;
-    logic [3:0] high_at;
+  logic [23:0] low_colour;
+  logic        low_row;
+  logic [23:0] high_colour;
+  logic        high_row;
 
-    assign left  = key(block_pixels[24*(2*pair) +: 24]);
-    assign right = key(block_pixels[24*(2*pair + 1) +: 24]);
+  // ---- Extremes so far ----------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        low     <= '0;
-        low_at  <= '0;
-        high    <= '0;
-        high_at <= '0;
-      end else if (block_stage[0]) begin
-        low     <= (right < left) ? right : left;
-        low_at  <= (right < left) ? 4'(2*pair + 1) : 4'(2*pair);
-        high    <= (right > left) ? right : left;
-        high_at <= (right > left) ? 4'(2*pair + 1) : 4'(2*pair);
+  // Candidates 0 to 3 are the pixels of the arriving pair and candidate 4 is
+  // the extreme so far, absent for pair 0. A candidate wins when it beats
+  // every other one. On equal keys the earlier pixel in the block's order
+  // beats the later one: within the pair that is the lower position, and the
+  // extreme so far comes before a row-1 pixel of the pair and before a row-0
+  // pixel only if it lies in row 0 itself.
+  logic       earlier_valid;
+  logic [9:0] low_key;
+  logic [9:0] high_key;
+
+  assign earlier_valid = pair_index != 2'd0;
+  assign low_key       = key(low_colour);
+  assign high_key      = key(high_colour);
+
+  logic [4:0][4:0] low_beats;
+  logic [4:0][4:0] high_beats;
+
+  always_comb begin
+    low_beats  = '0;
+    high_beats = '0;
+
+    for (int first = 0; first < 4; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        low_beats[first][second]  = pixel_key[first] <= pixel_key[second];
+        low_beats[second][first]  = !low_beats[first][second];
+        high_beats[first][second] = pixel_key[first] >= pixel_key[second];
+        high_beats[second][first] = !high_beats[first][second];
       end
     end
 
-    assign low_key[pair]     = low;
-    assign low_number[pair]  = low_at;
-    assign high_key[pair]    = high;
-    assign high_number[pair] = high_at;
+    for (int position = 0; position < 4; position++) begin
+      logic low_first;
+      logic high_first;
+      low_first  = position >= 2 || !low_row;
+      high_first = position >= 2 || !high_row;
+
+      low_beats[4][position]  = {low_key, !low_first} < {pixel_key[position], 1'b1};
+      low_beats[position][4]  = !low_beats[4][position] || !earlier_valid;
+      high_beats[4][position] = {high_key, high_first} > {pixel_key[position], 1'b0};
+      high_beats[position][4] = !high_beats[4][position] || !earlier_valid;
+    end
   end
 
-  // ---- Stage 1: second and third rounds (T+3) ---------------------------------
+  logic [4:0] low_wins;
+  logic [4:0] high_wins;
 
-  for (genvar half = 0; half < 2; half++) begin : gen_second_round
-    logic [1:0][9:0] round_low;
-    logic [1:0][3:0] round_low_at;
-    logic [1:0][9:0] round_high;
-    logic [1:0][3:0] round_high_at;
-    logic [9:0]      low;
-    logic [3:0]      low_at;
-    logic [9:0]      high;
-    logic [3:0]      high_at;
+  for (genvar candidate = 0; candidate < 5; candidate++) begin : gen_candidate
+    logic [4:0] low_others;
+    logic [4:0] high_others;
 
-    for (genvar quarter = 0; quarter < 2; quarter++) begin : gen_quarter
-      localparam int LEFT  = 4*half + 2*quarter;
-      localparam int RIGHT = LEFT + 1;
-      logic take_low;
-      logic take_high;
-
-      assign take_low                = low_key[RIGHT] < low_key[LEFT];
-      assign take_high               = high_key[RIGHT] > high_key[LEFT];
-      assign round_low[quarter]      = take_low ? low_key[RIGHT] : low_key[LEFT];
-      assign round_low_at[quarter]   = take_low ? low_number[RIGHT] : low_number[LEFT];
-      assign round_high[quarter]     = take_high ? high_key[RIGHT] : high_key[LEFT];
-      assign round_high_at[quarter]  = take_high ? high_number[RIGHT] : high_number[LEFT];
+    always_comb begin
+      low_others  = low_beats[candidate];
+      high_others = high_beats[candidate];
+      low_others[candidate]  = 1'b1;
+      high_others[candidate] = 1'b1;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        low     <= '0;
-        low_at  <= '0;
-        high    <= '0;
-        high_at <= '0;
-      end else if (block_stage[1]) begin
-        low     <= (round_low[1] < round_low[0]) ? round_low[1] : round_low[0];
-        low_at  <= (round_low[1] < round_low[0]) ? round_low_at[1] : round_low_at[0];
-        high    <= (round_high[1] > round_high[0]) ? round_high[1] : round_high[0];
-        high_at <= (round_high[1] > round_high[0]) ? round_high_at[1] : round_high_at[0];
+    if (candidate == 4) begin : gen_earlier
+      assign low_wins[candidate]  = earlier_valid && (&low_others);
+      assign high_wins[candidate] = earlier_valid && (&high_others);
+    end else begin : gen_pair
+      assign low_wins[candidate]  = &low_others;
+      assign high_wins[candidate] = &high_others;
+    end
+  end
+
+  logic [23:0] low_colour_next;
+  logic        low_row_next;
+  logic [23:0] high_colour_next;
+  logic        high_row_next;
+
+  always_comb begin
+    low_colour_next  = low_wins[4] ? low_colour : '0;
+    low_row_next     = low_wins[4] && low_row;
+    high_colour_next = high_wins[4] ? high_colour : '0;
+    high_row_next    = high_wins[4] && high_row;
+    for (int position = 0; position < 4; position++) begin
+      if (low_wins[position]) begin
+        low_colour_next = low_colour_next | pixel[position];
+        low_row_next    = low_row_next | (position >= 2);
+      end
+      if (high_wins[position]) begin
+        high_colour_next = high_colour_next | pixel[position];
+        high_row_next    = high_row_next | (position >= 2);
       end
     end
-
-    assign final_low_key[half]     = low;
-    assign final_low_number[half]  = low_at;
-    assign final_high_key[half]    = high;
-    assign final_high_number[half] = high_at;
   end
 
-  // ---- Stage 2: last round and colour fetch (T+4) -----------------------------
-
-  logic [3:0] low_pixel;
-  logic [3:0] high_pixel;
-
-  assign low_pixel  = (final_low_key[1] < final_low_key[0]) ? final_low_number[1] : final_low_number[0];
-  assign high_pixel = (final_high_key[1] > final_high_key[0]) ? final_high_number[1] : final_high_number[0];
-
+  // Colour 0 and colour 1 are final after pair 3 at T+2 and stay until the
+  // next block's pair 0 arrives, at T+7 at the earliest.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      colour0 <= '0;
-      colour1 <= '0;
-    end else if (block_stage[2]) begin
-      colour0 <= block_pixels[24*low_pixel +: 24];
-      colour1 <= block_pixels[24*high_pixel +: 24];
+      low_colour  <= '0;
+      low_row     <= 1'b0;
+      high_colour <= '0;
+      high_row    <= 1'b0;
+    end else if (pair_arrived) begin
+      low_colour  <= low_colour_next;
+      low_row     <= low_row_next;
+      high_colour <= high_colour_next;
+      high_row    <= high_row_next;
     end
   end
 
-  // ---- Stage 3: index bits (T+5) ----------------------------------------------
+  // ---- Distances of one pair (T+3 to T+6) ---------------------------------------
 
-  for (genvar number = 0; number < 16; number++) begin : gen_pixel
-    logic [9:0] distance0;
-    logic [9:0] distance1;
-    logic       nearer1;
-    logic       index_bit;
-    logic [9:0] nearest;
+  logic [3:0][9:0] distance0;
+  logic [3:0][9:0] distance1;
 
-    assign distance0 = distance(block_pixels[24*number +: 24], colour0);
-    assign distance1 = distance(block_pixels[24*number +: 24], colour1);
-    assign nearer1   = distance1 < distance0;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        index_bit <= 1'b0;
-        nearest   <= '0;
-      end else if (block_stage[3]) begin
-        index_bit <= nearer1;
-        nearest   <= nearer1 ? distance1 : distance0;
+  // No load enable: read only after the cycles that end at T+3 to T+6
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      distance0 <= '0;
+      distance1 <= '0;
+    end else begin
+      for (int position = 0; position < 4; position++) begin
+        distance0[position] <= distance(pixel[position], low_colour);
+        distance1[position] <= distance(pixel[position], high_colour);
       end
     end
-
-    assign index[15 - number]  = index_bit;
-    assign pixel_error[number] = nearest;
   end
 
-  // ---- Stages 4 and 5: error (T+7) --------------------------------------------
+  // ---- Index bits and error (T+4 to T+7) ----------------------------------------
 
-  for (genvar half = 0; half < 2; half++) begin : gen_half_error
-    logic [12:0] sum;
+  logic [3:0]      nearer1;
+  logic [3:0][9:0] nearest;
+  logic [13:0]     pair_error;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        sum <= '0;
-      end else if (block_stage[4]) begin
-        sum <= 13'(pixel_error[8*half + 0]) + 13'(pixel_error[8*half + 1])
-             + 13'(pixel_error[8*half + 2]) + 13'(pixel_error[8*half + 3])
-             + 13'(pixel_error[8*half + 4]) + 13'(pixel_error[8*half + 5])
-             + 13'(pixel_error[8*half + 6]) + 13'(pixel_error[8*half + 7]);
-      end
+  always_comb begin
+    pair_error = '0;
+    for (int position = 0; position < 4; position++) begin
+      nearer1[position] = distance1[position] < distance0[position];
+      nearest[position] = nearer1[position] ? distance1[position] : distance0[position];
+      pair_error        = pair_error + 14'(nearest[position]);
     end
-
-    assign half_error[half] = sum;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error <= '0;
-    end else if (block_stage[5]) begin
-      error <= 14'(half_error[0]) + 14'(half_error[1]);
+    end else if (|block_stage[5:2]) begin
+      error <= (block_stage[2] ? 14'd0 : error) + pair_error;
     end
   end
 
-  // Stage registers hold the code until the next block's T+4, after the packer
-  // has taken it at T+9.
-  assign code = {colour0, colour1, index};
+  // Pixel n of the block (row n/8, column n%8) has index bit 15 - n. The bits
+  // of pairs 0 to 2 wait in their own flops, and those of pair 3 go straight
+  // into the code at T+7.
+  logic [15:0] index;
+
+  for (genvar number = 0; number < 16; number++) begin : gen_index
+    localparam int PAIR     = (number % 8) / 2;
+    localparam int POSITION = 2*(number / 8) + number % 2;
+
+    if (PAIR == 3) begin : gen_last
+      assign index[15 - number] = nearer1[POSITION];
+    end else begin : gen_stored
+      logic index_bit;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          index_bit <= 1'b0;
+        end else if (block_stage[2 + PAIR]) begin
+          index_bit <= nearer1[POSITION];
+        end
+      end
+
+      assign index[15 - number] = index_bit;
+    end
+  end
+
+  // ---- Code hold ----------------------------------------------------------------
+
+  // Loaded at T+7 and held until the next block's T+7
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code <= '0;
+    end else if (block_stage[5]) begin
+      code <= {low_colour, high_colour, index};
+    end
+  end
+
+  // ---- Checks -------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n && pair_arrived) begin
+      assert ($onehot(low_wins));
+      assert ($onehot(high_wins));
+    end
+  end
 
 endmodule
