@@ -234,8 +234,8 @@ module fmc_palette_trial (
 
   always_ff @(posedge clk) begin
     if (rst_n && pair_arrived) begin
-      assert ($onehot(low_wins));
-      assert ($onehot(high_wins));
+      assert ((low_wins != '0) && ((low_wins & (low_wins - 1'b1)) == '0));
+      assert ((high_wins != '0) && ((high_wins & (high_wins - 1'b1)) == '0));
     end
   end
 
