@@ -215,10 +215,11 @@ foreach inst [$block getInsts] {
 }
 
 # ---- Selector and configuration ---------------------------------------------
-# The selector takes the corridor between the centre rows, and fmc_config a
-# box at its centre, so that flops added beside the selector later find a
-# configuration clock leaf close by. Both regions are inclusive: other cells
-# may share them.
+# The selector and fmc_config share one region in the corridor between the
+# centre rows, so that flops added beside the selector later find a
+# configuration clock leaf close by. Two nested regions stopped the detailed
+# placer (DPL-0017), so both units go in one. The region is inclusive: other
+# cells may share it.
 set centre_low  [$core yMax]
 set centre_high [$core yMin]
 foreach inst [$block getInsts] {
@@ -228,30 +229,18 @@ foreach inst [$block getInsts] {
     set centre_low  [expr {min($centre_low, [$box yMin])}]
     set centre_high [expr {max($centre_high, [$box yMax])}]
 }
-set centre_x [expr {($corridor_west + $corridor_east) / 2}]
-set centre_y [expr {($centre_low + $centre_high) / 2}]
-set config_half_width  [expr {round(75 * $dbu)}]
-set config_half_height [expr {round(60 * $dbu)}]
 
-proc fence {name pattern x1 y1 x2 y2} {
-    set region [odb::dbRegion_create $::block $name]
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
-    $region setRegionType INCLUSIVE
-    set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach inst [$::block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr count
-        }
+set region [odb::dbRegion_create $block corridor]
+odb::dbBox_create $region $corridor_west $centre_low $corridor_east $centre_high
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region corridor]
+set grouped 0
+foreach inst [$block getInsts] {
+    if {[string match u_selector.* [$inst getName]] || [string match u_config.* [$inst getName]]} {
+        $group addInst $inst
+        incr grouped
     }
-    return $count
 }
-
-set grouped [fence selector u_selector.* $corridor_west $centre_low $corridor_east $centre_high]
-incr grouped [fence config u_config.* \
-    [expr {$centre_x - $config_half_width}] [expr {$centre_y - $config_half_height}] \
-    [expr {$centre_x + $config_half_width}] [expr {$centre_y + $config_half_height}]]
 
 # ---- Reports ----------------------------------------------------------------
 set handle [open $reports/2_floorplan.rpt w]

@@ -17,6 +17,11 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# ---- Setup repair -----------------------------------------------------------
+# The placed netlist is judged against the period with ideal clocks, so
+# long paths are repaired here, before the tree is built.
+repair_timing -setup -sequence unbuffer,sizeup,swap,buffer
+
 # ---- Detailed placement -----------------------------------------------------
 detailed_placement
 check_placement -verbose

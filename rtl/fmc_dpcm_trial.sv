@@ -20,8 +20,6 @@ module fmc_dpcm_trial #(
 );
 
   localparam logic signed [9:0]  STEP       = 10'(2 << STEP_INDEX);
-  localparam logic signed [10:0] LEVEL_HIGH = 11'(3 << STEP_INDEX);
-  localparam logic signed [10:0] LEVEL_LOW  = 11'(1 << STEP_INDEX);
 
   logic [5:0][7:0]       reconstruction;
   logic [5:0][7:0]       reconstruction_next;
@@ -37,9 +35,10 @@ module fmc_dpcm_trial #(
   for (genvar channel = 0; channel < 6; channel++) begin : gen_channel
     logic [7:0]         sample;
     logic [7:0]         start_value;
-    logic signed [9:0]  residual;
-    logic signed [10:0] level;
-    logic signed [10:0] sum;
+    logic [3:0][7:0]    candidate;
+    logic               above_high;
+    logic               above_zero;
+    logic               above_low;
     logic [7:0]         clamped;
     logic [7:0]         value;
     logic [1:0]         level_code;
@@ -47,41 +46,50 @@ module fmc_dpcm_trial #(
     assign sample      = column_sample[8*channel +: 8];
     assign start_value = {sample[7:2], 2'b10};
 
-    // subtract, quantize, dequantize, add, clamp
-    assign residual = $signed({2'b00, sample}) - $signed({2'b00, reconstruction[channel]});
+    // clamped candidates and threshold tests in parallel, then one select
+
+    for (genvar q = 0; q < 4; q++) begin : gen_candidate
+      localparam logic signed [10:0] LEVEL = 11'(((2*q - 3) * (2 << STEP_INDEX)) / 2);
+      logic signed [10:0] sum;
+
+      assign sum = $signed({3'b000, reconstruction[channel]}) + LEVEL;
+
+      always_comb begin
+        if (sum < 0) begin
+          candidate[q] = 8'd0;
+        end else if (sum > 255) begin
+          candidate[q] = 8'd255;
+        end else begin
+          candidate[q] = sum[7:0];
+        end
+      end
+    end
+
+    // The thresholds move to the new sample, which is ready a cycle early,
+    // so each test is a single compare against the stored sample.
+    logic signed [9:0] sample_low;
+    logic signed [9:0] sample_high;
+
+    assign sample_low  = $signed({2'b00, sample}) + STEP;
+    assign sample_high = $signed({2'b00, sample}) - STEP;
+
+    assign above_high = sample_high >= $signed({2'b00, reconstruction[channel]});
+    assign above_zero = sample >= reconstruction[channel];
+    assign above_low  = sample_low >= $signed({2'b00, reconstruction[channel]});
 
     always_comb begin
-      if (residual >= STEP) begin
+      if (above_high) begin
         level_code = 2'd3;
-      end else if (residual >= 0) begin
+      end else if (above_zero) begin
         level_code = 2'd2;
-      end else if (residual >= -STEP) begin
+      end else if (above_low) begin
         level_code = 2'd1;
       end else begin
         level_code = 2'd0;
       end
     end
 
-    always_comb begin
-      case (level_code)
-        2'd3:    level = LEVEL_HIGH;
-        2'd2:    level = LEVEL_LOW;
-        2'd1:    level = -LEVEL_LOW;
-        default: level = -LEVEL_HIGH;
-      endcase
-    end
-
-    assign sum = $signed({3'b000, reconstruction[channel]}) + level;
-
-    always_comb begin
-      if (sum < 0) begin
-        clamped = 8'd0;
-      end else if (sum > 255) begin
-        clamped = 8'd255;
-      end else begin
-        clamped = sum[7:0];
-      end
-    end
+    assign clamped = candidate[level_code];
 
     assign quantized[channel]           = level_code;
     assign value                        = first ? start_value : clamped;

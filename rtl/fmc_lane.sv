@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fmc_lane #(
-  parameter int DPCM_STEPS = 4
+  parameter int DPCM_STEPS = 2
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -120,13 +120,31 @@ module fmc_lane #(
     end
   end
 
+  // The pair is registered one cycle ahead: an arriving pair is taken from
+  // the lane input, otherwise the buffer's next pair. This keeps the wide
+  // select out of the trials' first stage and equals buffer[read_pair].
+  logic [1:0]  next_pair;
+  logic [95:0] next_pixels;
+
+  assign next_pair = read_pair + 2'd1;
+
   always_comb begin
-    pair_pixels = '0;
+    next_pixels = '0;
     for (int pair = 0; pair < 4; pair++) begin
-      if (read_pair == 2'(pair)) begin
-        pair_pixels = {block_buffer[24*(9 + 2*pair) +: 24], block_buffer[24*(8 + 2*pair) +: 24],
+      if (next_pair == 2'(pair)) begin
+        next_pixels = {block_buffer[24*(9 + 2*pair) +: 24], block_buffer[24*(8 + 2*pair) +: 24],
                        block_buffer[24*(1 + 2*pair) +: 24], block_buffer[24*(2*pair) +: 24]};
       end
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_pixels <= '0;
+    end else if (pair_valid) begin
+      pair_pixels <= {pair_bottom, pair_top};
+    end else begin
+      pair_pixels <= next_pixels;
     end
   end
 
