@@ -3,7 +3,7 @@
 # ============================================================================
 
 BUILD      ?= build/fmc_enc
-DPCM_STEPS ?= 4
+DPCM_STEPS ?= 2
 THREADS    ?= 8
 RTL        ?= $(sort $(wildcard rtl/*.sv))
 SDC        ?= constraints/fmc_enc_func.sdc
@@ -87,6 +87,56 @@ $(BUILD)/4_place.odb: $(KEYS)/4_place
 
 $(BUILD)/4_place.png: $(KEYS)/4_place_png
 	$(call run_stage,$(PYTHON) flow/image.py $(BUILD)/4_place.def $@,4_place_png)
+
+# ---- Clock tree to GDS ------------------------------------------------------
+OWN_CHECKS ?=
+
+.PHONY: cts global-route route final gds signoff
+
+$(KEYS)/5_cts: $(BUILD)/4_place.odb flow/cts.tcl $(STAGE_FILES) FORCE
+	$(call content_key,)
+$(KEYS)/5_1_grt: $(BUILD)/5_cts.odb flow/route_global.tcl $(STAGE_FILES) FORCE
+	$(call content_key,)
+$(KEYS)/5_2_route: $(BUILD)/5_1_grt.odb flow/route_detail.tcl $(STAGE_FILES) FORCE
+	$(call content_key,)
+$(KEYS)/6_final: $(BUILD)/5_2_route.odb flow/finish.tcl $(STAGE_FILES) FORCE
+	$(call content_key,)
+$(KEYS)/6_final_gds: $(BUILD)/6_final.def flow/gds.py FORCE
+	$(call content_key,)
+$(KEYS)/6_final_png: $(BUILD)/6_final.gds flow/image.py FORCE
+	$(call content_key,)
+
+cts:          $(BUILD)/5_cts.odb
+global-route: $(BUILD)/5_1_grt.odb
+route:        $(BUILD)/5_2_route.odb
+final:        $(BUILD)/6_final.odb
+gds:          $(BUILD)/6_final.gds $(BUILD)/6_final.png
+
+$(BUILD)/5_cts.odb: $(KEYS)/5_cts
+	$(call run_stage,$(OPENROAD) flow/cts.tcl,5_cts)
+
+$(BUILD)/5_1_grt.odb: $(KEYS)/5_1_grt
+	$(call run_stage,$(OPENROAD) flow/route_global.tcl,5_1_grt)
+
+$(BUILD)/5_2_route.odb: $(KEYS)/5_2_route
+	$(call run_stage,$(OPENROAD) flow/route_detail.tcl,5_2_route)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(KEYS)/6_final
+	$(call run_stage,$(OPENROAD) flow/finish.tcl,6_final)
+
+$(BUILD)/6_final.gds: $(KEYS)/6_final_gds
+	$(call run_stage,$(PYTHON) flow/gds.py $(BUILD)/6_final.def $@,6_final_gds)
+
+$(BUILD)/6_final.png: $(KEYS)/6_final_png
+	$(call run_stage,$(PYTHON) flow/image.py $(BUILD)/6_final.gds $@,6_final_png)
+
+# The whole flow from a clean checkout into build/fmc_enc, then the sign-off
+# command and the project's own checks. It runs outside CI.
+signoff:
+	rm -rf build/fmc_enc
+	$(MAKE) gds BUILD=build/fmc_enc
+	$(SIGNOFF) run signoff/fmc_enc.toml -j $(THREADS) --out $(SIGNOFF_OUT)/fmc_enc
+	$(if $(strip $(OWN_CHECKS)),$(MAKE) $(OWN_CHECKS) BUILD=build/fmc_enc)
 
 # ---- Checks -----------------------------------------------------------------
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl

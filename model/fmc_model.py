@@ -4,7 +4,7 @@
 
 import sys
 
-DEFAULT_DPCM_STEPS = 4
+DEFAULT_DPCM_STEPS = 2
 
 FRAME_WIDTH_RESET = 1920
 FRAME_HEIGHT_RESET = 1080
@@ -358,7 +358,9 @@ def self_test(path):
             return 1
         name, expect_winner, expect_errors, expect_code, block = [f.strip() for f in fields]
         x = parse_example_block(block)
-        code, errors, winner = encode_block(x)
+        # The examples are worked for four steps, the first four rows of the
+        # step table.
+        code, errors, winner = encode_block(x, 4)
         checked += 1
 
         problems = []

@@ -45,7 +45,7 @@ STIM_LIMIT = 1 << 17
 CODE_LIMIT = 1 << 14
 FRAME_LIMIT = 1 << 12
 
-TRIAL_NAMES = ["palette", "haar", "dpcm2", "dpcm4", "dpcm8", "dpcm16"]
+TRIAL_NAMES = ["palette", "haar", "dpcm2", "dpcm4", "dpcm8", "dpcm16", "dpcm32", "dpcm64"][:2 + fmc_model.DEFAULT_DPCM_STEPS]
 
 
 # ---- Run builder ------------------------------------------------------------

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fmc_enc #(
-  parameter int DPCM_STEPS = 4
+  parameter int DPCM_STEPS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
