@@ -19,8 +19,10 @@ repair_design
 
 # ---- Setup repair -----------------------------------------------------------
 # The placed netlist is judged against the period with ideal clocks, so
-# long paths are repaired here, before the tree is built.
-repair_timing -setup -sequence unbuffer,sizeup,swap,buffer
+# long paths are repaired here, before the tree is built. Buffering is left
+# out: it strung dozens of rebuffer cells on side paths of the lane's pair
+# select and then missed on them.
+repair_timing -setup -sequence unbuffer,sizeup,swap
 
 # ---- Detailed placement -----------------------------------------------------
 detailed_placement

@@ -36,6 +36,8 @@ module fmc_dpcm_trial #(
     logic [7:0]         sample;
     logic [7:0]         start_value;
     logic [3:0][7:0]    candidate;
+    logic [3:0][7:0]    candidate_error;
+    logic [7:0]         start_error;
     logic               above_high;
     logic               above_zero;
     logic               above_low;
@@ -94,7 +96,14 @@ module fmc_dpcm_trial #(
     assign quantized[channel]           = level_code;
     assign value                        = first ? start_value : clamped;
     assign reconstruction_next[channel] = value;
-    assign sample_error_next[channel]   = (sample >= value) ? sample - value : value - sample;
+    // Each candidate's error is formed beside it and selected with the same
+    // code, which keeps the subtraction off the end of the loop.
+    for (genvar q = 0; q < 4; q++) begin : gen_candidate_error
+      assign candidate_error[q] = (sample >= candidate[q]) ? sample - candidate[q] : candidate[q] - sample;
+    end
+
+    assign start_error                = (sample >= start_value) ? sample - start_value : start_value - sample;
+    assign sample_error_next[channel] = first ? start_error : candidate_error[level_code];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -46,7 +46,8 @@ module fmc_enc #(
   // ---- Input stage and configuration ----------------------------------------
 
   logic                   config_write;
-  logic [7:0]             config_index;
+  logic                   config_width;
+  logic                   config_height;
   logic [15:0]            config_value;
   logic [10:0]            shadow_width;
   logic [10:0]            shadow_height;
@@ -79,7 +80,8 @@ module fmc_enc #(
     .s_axis_tready        (s_axis_tready),
     .s_axis_tuser         (s_axis_tuser),
     .config_write         (config_write),
-    .config_index         (config_index),
+    .config_width         (config_width),
+    .config_height        (config_height),
     .config_value         (config_value),
     .shadow_width         (shadow_width),
     .shadow_height        (shadow_height),
@@ -107,7 +109,8 @@ module fmc_enc #(
     .rst_n         (reset_n),
     .scan_en       (scan_en),
     .config_write  (config_write),
-    .config_index  (config_index),
+    .config_width  (config_width),
+    .config_height (config_height),
     .config_value  (config_value),
     .shadow_width  (shadow_width),
     .shadow_height (shadow_height)

@@ -12,7 +12,8 @@ module fmc_input (
   input  logic [1:0]       s_axis_tuser,
 
   output logic             config_write,
-  output logic [7:0]       config_index,
+  output logic             config_width,
+  output logic             config_height,
   output logic [15:0]      config_value,
   input  logic [10:0]      shadow_width,
   input  logic [10:0]      shadow_height,
@@ -55,21 +56,50 @@ module fmc_input (
     end
   end
 
+  // ---- Register writes ------------------------------------------------------
+
+  // Index and range are decoded at the port, so only two flags and the value
+  // travel to fmc_config in the corridor.
+  logic [15:0] port_value;
+  logic        port_width;
+  logic        port_height;
+  logic        width_write;
+  logic        height_write;
+
+  assign port_value  = s_axis_tdata[15:0];
+
+  // Width: multiple of 16 from 16 to 1920
+  assign port_width  = s_axis_tuser[1]
+                     && (s_axis_tdata[39:32] == 8'd0)
+                     && (port_value[3:0] == 4'd0)
+                     && (port_value != 16'd0)
+                     && (port_value <= 16'd1920);
+
+  // Height: even from 2 to 2046
+  assign port_height = s_axis_tuser[1]
+                     && (s_axis_tdata[39:32] == 8'd1)
+                     && (port_value[0] == 1'b0)
+                     && (port_value != 16'd0)
+                     && (port_value <= 16'd2046);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_data <= '0;
-      input_user <= 2'd0;
+      input_data   <= '0;
+      input_user   <= 2'd0;
+      width_write  <= 1'b0;
+      height_write <= 1'b0;
     end else if (transfer) begin
-      input_data <= s_axis_tdata;
-      input_user <= s_axis_tuser;
+      input_data   <= s_axis_tdata;
+      input_user   <= s_axis_tuser;
+      width_write  <= port_width;
+      height_write <= port_height;
     end
   end
 
-  // ---- Register writes ------------------------------------------------------
-
-  assign config_write = input_valid && input_user[1];
-  assign config_index = input_data[39:32];
-  assign config_value = input_data[15:0];
+  assign config_write  = input_valid && input_user[1];
+  assign config_width  = input_valid && width_write;
+  assign config_height = input_valid && height_write;
+  assign config_value  = input_data[15:0];
 
   // ---- Beat decode ----------------------------------------------------------
 
