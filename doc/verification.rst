@@ -13,7 +13,7 @@ model and the bench are written from *Tamarisk-FMC encoder: specification* and
 stimulus file and compares every code, ``m_axis_tuser`` and ``m_axis_tlast``, in
 order, with an expected file. Both files are written by the vector generator
 from the model. The bench leaves the design's parameters at their defaults
-(``DPCM_STEPS`` = 4), does not reach inside the design and writes no files.
+(``DPCM_STEPS`` = 2), does not reach inside the design and writes no files.
 
 1 Reference model
 =================
@@ -26,7 +26,7 @@ Function                 Behaviour
 =======================  ===========================================================================
 ``encode_block(x)``      Returns ``(code, errors, winner)`` for one block ``x[row][col][colour]``, with
                          the trials in the direct form of specification section 4, errors indexed by
-                         trial number and the A0 selection. ``dpcm_steps`` is a parameter (default 4).
+                         trial number and the A0 selection. ``dpcm_steps`` is a parameter (default 2).
 ``StreamModel``          Takes pixel beats, register writes and resets in transfer order and gives
                          the codes with their flags, following interface sections 3 to 5 and 7.
 ``code_stream(beats)``   The same for a list of beats, returning ``(code, tuser, tlast)`` tuples.
@@ -106,7 +106,9 @@ frame changes nothing before the next frame start.
 
 The image content changes every 32 columns and every block row, so that each
 frame mixes every mode. The content types are listed below with the share of
-wins of each trial, measured by the model over 384 blocks of each type alone.
+wins of each trial, measured by the model over 384 blocks of each type alone
+with four DPCM steps, before ``DPCM_STEPS`` was set to 2 (the per-case table
+below is for two steps).
 
 ===============  ============================================  ===================================
 Content          Pixels                                        Wins
@@ -131,27 +133,27 @@ error, so that a wins on the tie order. The runner-up is the trial that would
 win with the winner left out. The search starts from blocks whose six channels
 are each flat, a ramp, faint noise, a step or random, and changes one sample,
 one pixel or one channel at a time while the distance to the wanted ranking does
-not grow, with a fixed seed. It reaches all 45 rankings (30 ordered pairs and 15
-ties), which the generator checks again on each block and lists in comment lines
+not grow, with a fixed seed. It reaches all 18 rankings of the four trials (12
+ordered pairs and 6 ties), which the generator checks again on each block and lists in comment lines
 of ``selector.codes.hex``. The generator stops if a block ranks otherwise.
 
 The wins per case, as printed by the generator, are given below.
 
-=============  =====  =======  ====  =====  =====  =====  ======
-Case           Codes  Palette  Haar  DPCM2  DPCM4  DPCM8  DPCM16
-=============  =====  =======  ====  =====  =====  =====  ======
-workload       5760   1784     1112  381    1394   1031   58
-small          238    62       56    16     50     52     2
-early_close    1892   580      366   94     464    376    12
-descriptor     266    62       68    3      74     57     2
-config         1994   608      383   133    487    362    21
-reset          439    146      76    34     87     93     3
-random_s1      1981   620      368   121    458    396    18
-random_s2      2076   649      393   107    529    379    19
-random_s3      1819   565      345   118    453    328    10
-selector       182    41       36    32     28     25     20
-framing        4594   1431     863   275    1098   880    47
-=============  =====  =======  ====  =====  =====  =====  ======
+=============  =====  =======  ====  =====  =====
+Case           Codes  Palette  Haar  DPCM2  DPCM4
+=============  =====  =======  ====  =====  =====
+workload       5760   1785     1328  381    2266
+small          238    62       62    16     98
+early_close    1892   580      453   94     765
+descriptor     266    62       74    3      127
+config         1994   608      456   133    797
+reset          439    146      97    34     162
+random_s1      1981   622      450   121    788
+random_s2      2076   649      465   107    855
+random_s3      1819   565      406   118    730
+selector       74     25       20    17     12
+framing        4594   1431     1043  275    1845
+=============  =====  =======  ====  =====  =====
 
 ``bad_code`` is the ``small`` case with bit 40 of its fourth code inverted. The
 bench must report ``BENCH FAIL`` on it. ``output_idle_zero.patch`` is a bad
@@ -318,7 +320,7 @@ Each run is named by ``+test=NAME``. The random run takes its case from its seed
      - Everything above in random combinations
      - R1, R3
    * - ``selector``
-     - A 720x2 frame of the 45 searched blocks, each twice in a row so that both lanes judge it, then the
+     - A frame of the 18 searched blocks, each twice in a row so that both lanes judge it, then the
        same blocks with the lanes swapped, random gaps and a random code stream
      - Every ordered pair of winner and runner-up, and every tie, in both lanes
      - Specification 4.5, 4.6
@@ -346,12 +348,12 @@ The bench does not cover the following.
 
 - Stepping B0: ``PALETTE_BIAS`` and its boundary at edge C - 6 (finding C4). In
   A0 the bench checks only that writes to index 2 change nothing.
-- ``DPCM_STEPS`` other than 4. The model takes the setting as a parameter, but
+- ``DPCM_STEPS`` other than 2. The model takes the setting as a parameter, but
   no vectors are generated for other values.
 - Scan shift and capture, ``test_mode`` and the reset synchronizer bypass. The
-  scan shift simulation covers them.
-- Unknown values. Verilator simulates two states, so the four-state run after
-  reset covers them.
+  scan shift simulation that is planned for them is not written yet.
+- Unknown values. Verilator simulates two states; the four-state run after
+  reset that is planned for them is not written yet.
 - Frames taller than 16 lines at full width, and any frame of more than 4,000
   beats in the random runs, are only run cut early. Complete frames up to 2,046
   lines are run at width 16 only.
@@ -362,9 +364,10 @@ The bench does not cover the following.
 6 Known survivors
 =================
 
-With the default draw the bench catches 29 of 30 mutants over all modules and 18
-of 20 in control logic. The three survivors are listed below. Each changes no
-value that reaches a port, for the reason given, so no test can show it.
+The last mutation run on the design with two DPCM steps (``signoff run
+--only mutants``, default draw) caught at least the bars' share and left the two
+survivors below. Each changes no value that reaches a port, for the reason
+given, so no test can show it.
 
 .. list-table::
    :header-rows: 1
@@ -372,28 +375,15 @@ value that reaches a port, for the reason given, so no test can show it.
 
    * - Mutant
      - Reason
-   * - ``fmc_input.sv`` line 183, ``!frame_start`` stuck at 1 in ``push`` of the south bank
+   * - ``fmc_input.sv``, ``!frame_start`` stuck at 1 in ``push`` of the south bank
      - The mutant writes a word of a read in flight into the prefetch FIFO at the frame start. The same edge
        clears the FIFO's count and pointers, so the word is left in a slot that the next push overwrites
        before any pop reads it (a pop needs a count above 0, an assertion in ``fmc_input`` that holds in
        every run). The ``framing`` run cuts frames in every cycle of a south-bank read and passes with
        this mutant.
-   * - ``fmc_haar_trial.sv`` line 104, load condition ``block_stage[0]`` inverted for ``vertical`` of column
-       pair 3 (colour 0, lane 0)
-     - The register then loads at every lane clock edge except T+2, so it takes a stale pair 3 at T+1 and the
-       block's own at T+3. The block buffer keeps pair 3 from T+1 until the lane's next pair 3, at T+9 at the
-       earliest, and every edge from T+3 to T+8 loads the same value. The detail codes are read only by the
-       stage 3 error at T+5 and by the packer at T+9, which see the value of a correct load. The same change
-       on the pair sum of column pair 3, which stage 1 reads at T+3, was simulated and fails every run.
-   * - ``fmc_palette_trial.sv`` line 68, load condition ``block_stage[0]`` inverted for ``high_at`` of the
-       first round of pixels 2 and 3 (lane 1)
-     - The register loads at T+1 instead of T+2. Pixels 2 and 3 are column pair 1, which is in the block
-       buffer by T-1, because the pairs of a block arrive in order and pair 3 arrives at T+1. The value
-       loaded at T+1 is therefore the one a correct load takes at T+2, and its only reader, stage 1, loads at
-       T+3. The same change on the first round of pixels 6 and 7 (column pair 3) was simulated and fails nine
-       of the eleven runs.
+   * - ``fmc_haar_trial.sv``, bit 1 of ``value`` stuck at 1 in the clamp test ``value > 255``
+     - Setting bit 1 raises a value by at most 2. Every value from 0 to 255 with bit 1 clear is at most 253,
+       so it stays at most 255, and every value above 255 stays above it. The compare never changes.
 
-The edges are those of *Tamarisk-FMC encoder: specification*, section 5, with T
-the edge that transfers the block's last beat. The sign-off's equivalence proof
-does not settle these mutants within its time limit, so they count as survivors.
-
+The sign-off's equivalence proof does not settle these mutants within its time
+limit, so they count as survivors.

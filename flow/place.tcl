@@ -19,12 +19,15 @@ repair_design
 
 # ---- Setup repair -----------------------------------------------------------
 # The placed netlist is judged against the period with ideal clocks, so
-# long paths are repaired here, before the tree is built. Buffering is left
-# out: it strung dozens of rebuffer cells on side paths of the lane's pair
-# select and then missed on them.
-repair_timing -setup -sequence unbuffer,sizeup,swap
+# long paths are repaired here, before the tree is built.
+repair_timing -setup -sequence unbuffer,sizeup,swap,buffer
 
 # ---- Detailed placement -----------------------------------------------------
+# Legalization moves cells away from the repaired positions, so setup is
+# repaired once more, by sizing only, on the legal placement.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -sequence sizeup,swap
 detailed_placement
 check_placement -verbose
 global_connect

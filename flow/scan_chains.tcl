@@ -32,11 +32,30 @@ proc stitch_scan_chains {chains band_height report} {
         set east [serpentine [lrange $stripe $half end] $band decreasing]
         set cells [lmap item [concat $west $east] { lindex $item 2 }]
 
-        # The reset synchronizer's first stage is never a chain's last cell.
-        if {[is_first_sync_stage [lindex $cells end]]} {
-            set cells [linsert [lrange $cells 0 end-2] end [lindex $cells end] [lindex $cells end-1]]
-        }
         lappend order $cells
+    }
+
+    # The reset synchronizer's first stage may feed nothing but the second
+    # stage, so the second stage follows it in the same chain.
+    set first  {}
+    set second {}
+    foreach cells $order {
+        foreach inst $cells {
+            if {[is_first_sync_stage $inst]} { set first $inst }
+        }
+    }
+    if {$first ne ""} {
+        set second {}
+        foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} { set second [$iterm getInst] }
+        }
+        if {$second eq ""} { error "no second stage behind [$first getName]" }
+        set order [lmap cells $order { lsearch -all -inline -not -exact $cells $second }]
+        set order [lmap cells $order {
+            set at [lsearch -exact $cells $first]
+            if {$at >= 0} { set cells [linsert $cells [expr {$at + 1}] $second] }
+            set cells
+        }]
     }
 
     set handle [open $report w]

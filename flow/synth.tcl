@@ -53,6 +53,10 @@ opt_clean -purge
 
 dfflibmap -liberty $slow_lib {*}$dont_use_args -dont_use sg13g2_dfrbpq_2
 opt
+# opt can share operators again as coarse multiplexers; map them to gates
+# so that abc takes them.
+techmap
+opt -fast
 
 set period_ps [expr {int($clock_period_ns * 1000)}]
 set constraints $build/abc.constr
