@@ -16,8 +16,7 @@ set scan_chain_count  8
 set scan_band         15.0
 
 # ---- Clock tree -------------------------------------------------------------
-# The Liberty fanout limit of 8 binds clock nets too. Repeaters every 300 um
-# took 0.3 ns of skew off the stock 100 um spacing.
+# The Liberty fanout limit of 8 binds clock nets too.
 set clock_buffers     {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size  8
 set cts_cluster_span  100
@@ -33,6 +32,8 @@ set signal_layers     {Metal2 Metal5}
 set clock_layers      {Metal2 Metal5}
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell      sg13g2_antennanp
+set grt_repair_passes 20
+set grt_antenna_iters 2
 set route_iterations  64
 
 # ---- Finishing --------------------------------------------------------------

@@ -1,0 +1,37 @@
+# ============================================================================
+# finish.tcl  Fill, final database, DEF, netlist and reports
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage $build/5_2_route.odb 1
+
+# ---- Fill -------------------------------------------------------------------
+filler_placement $fill_cells
+check_placement
+global_connect
+
+# ---- Final views ------------------------------------------------------------
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage 6_final
+write_def $build/6_final.def
+write_verilog -remove_cells $fill_cells $build/6_final.v
+write_verilog -remove_cells $fill_cells -include_pwr_gnd $build/6_final_pg.v
+
+# ---- Reports ----------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+report_timing_summary 6_final
+report_hold_summary 6_final
+report_clock_tree 6_final
+
+set handle [open $reports/6_final.rpt w]
+set cells 0
+set fill 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $fill_cells} { incr fill } else { incr cells }
+}
+puts $handle [format "%-24s %8d" "cells without fill" $cells]
+puts $handle [format "%-24s %8d" "fill cells" $fill]
+close $handle

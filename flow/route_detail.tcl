@@ -1,0 +1,44 @@
+# ============================================================================
+# route_detail.tcl  Detailed routing and antenna repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage $build/5_1_grt.odb 1
+
+# ---- Detailed route ---------------------------------------------------------
+set route_args [list -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] \
+    -droute_end_iter $route_iterations -verbose 1 \
+    -output_drc $reports/5_2_route_drc.rpt]
+detailed_route {*}$route_args
+
+# ---- Antennas ---------------------------------------------------------------
+# Each repair round reroutes the touched nets, so at most three are run.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas $antenna_cell -iterations 1
+    detailed_route {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $reports/5_2_route_antennas.rpt
+
+# ---- Checks -----------------------------------------------------------------
+# The router's report lists one marker per violation. Any marker, unrouted
+# net or antenna violation stops the flow here.
+set markers 0
+set handle [open $reports/5_2_route_drc.rpt]
+foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} { incr markers }
+}
+close $handle
+set antennas [check_antennas]
+set handle [open $reports/5_2_route.rpt w]
+puts $handle [format "%-24s %8d" "router violations" $markers]
+puts $handle [format "%-24s %8d" "antenna violations" $antennas]
+puts $handle [format "%-24s %8d" "antenna repair rounds" $rounds]
+close $handle
+if {$markers > 0} { error "detailed route left $markers violations" }
+if {$antennas > 0} { error "$antennas nets break the antenna rules" }
+if {![design_is_routed]} { error "design has unrouted nets" }
+
+save_stage 5_2_route
