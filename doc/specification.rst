@@ -43,12 +43,14 @@ Pixel rate                        2 pixels a cycle, 275 Mpixel/s         1080p12
 Blocks                            one every 8 cycles on average          16 pixels at 2 a cycle
 Compression                       384 to 128 bits (3:1)                  Section 4.7
 Latency, last beat to staging     11 cycles (limit 12)                   Section 5
-Trials a lane                     ``DPCM_STEPS`` + 2 (6 at 4 steps)      Section 4
+Trials a lane                     ``DPCM_STEPS`` + 2 (4 at 2 steps)      Section 4
 ================================  =====================================  =========================
 
 The area parameter ``DPCM_STEPS`` (2 to 6) sets the number of DPCM quantizer
 steps tried in parallel in each lane. It changes the image quality and the
-area, never the throughput or latency.
+area, never the throughput or latency. It is set to 2, the setting nearest the
+planned instance count: each step costs about 1,950 cells a lane, and the
+design placed at 2 steps has 50,671 instances (run r07).
 
 2 Units
 =======

@@ -230,8 +230,15 @@ foreach inst [$block getInsts] {
     set centre_high [expr {max($centre_high, [$box yMax])}]
 }
 
+# A box of 300 x 200 um at the corridor's centre holds both, with room
+# enough that global placement converges, so the two stay close together.
+set centre_x    [expr {($corridor_west + $corridor_east) / 2}]
+set centre_y    [expr {($centre_low + $centre_high) / 2}]
+set half_width  [expr {round(150 * $dbu)}]
+set half_height [expr {round(100 * $dbu)}]
 set region [odb::dbRegion_create $block corridor]
-odb::dbBox_create $region $corridor_west $centre_low $corridor_east $centre_high
+odb::dbBox_create $region [expr {$centre_x - $half_width}] [expr {$centre_y - $half_height}] \
+    [expr {$centre_x + $half_width}] [expr {$centre_y + $half_height}]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region corridor]
 set grouped 0

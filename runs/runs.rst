@@ -1,0 +1,111 @@
+.. ============================================================================
+.. runs.rst  Table of the flow runs of fmc_enc
+.. ============================================================================
+
+==========================================
+Tamarisk-FMC encoder: runs
+==========================================
+
+Every run of the flow that decided something is listed below, failed ones
+too. Slacks are at the slow corner in mission mode with ideal clocks, 5%
+derates and 220 ps setup uncertainty, from the placement stage's own report
+(``report_wns``, ``report_tns``); hold, overflow and DRC are not reached before
+the clock tree and routing. Area is the standard-cell share of the core with
+the SRAMs, as (cells + SRAMs) / core. Each run's record is named in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 12 10 10 6 8 6 12 14
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r01
+     - First synthesis, 4 steps, whole-block Haar and palette
+     - Global placement; detailed placement failed (DPL-0017)
+     - -0.117 (global placement, before repair)
+     - -0.260
+     - -
+     - -
+     - -
+     - 90,533 cells, 74.4%
+     - ``r01_first_synthesis``
+   * - r02
+     - Pair-serial Haar and palette; 4 and 2 steps
+     - 4 steps: global placement diverged (GPL-0307); 2 steps: placed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 48,587 / 40,828 cells
+     - ``r02_dpcm_steps``
+   * - r03
+     - 2 steps, direct DPCM loop, setup repair at placement
+     - Placement
+     - -1.767
+     - -1513.0
+     - -
+     - -
+     - -
+     - 47,267 instances, 49%
+     - ``loop_rework``
+   * - r04
+     - Reworked DPCM loop, registered lane pair select
+     - Placement
+     - -0.780
+     - -72.1
+     - -
+     - -
+     - -
+     - 50%
+     - ``loop_rework``, ``r05_placed_timing``
+   * - r05
+     - DPCM errors beside each candidate, write decode at the port, repair without buffering
+     - Placement
+     - -2.111
+     - -1071.7
+     - -
+     - -
+     - -
+     - 50,186 instances
+     - ``r05_placed_timing``
+   * - r06
+     - Buffering back in setup repair
+     - Placement
+     - -0.416
+     - -19.4
+     - -
+     - -
+     - -
+     - 50,671 instances, 50%
+     - ``r05_placed_timing``
+   * - r07
+     - Second setup repair by sizing after legalization
+     - Placement
+     - -0.016
+     - -0.034
+     - -
+     - -
+     - -
+     - 50,671 instances, 50.2%
+     - ``r05_placed_timing``
+   * - r08
+     - fmc_config and the selector in one 300 x 200 um box at the corridor's centre (a 200 x 160 um box
+       diverged in global placement, GPL-0307)
+     - Placement; floorplan check 12 of 12 rules pass
+     - -0.013
+     - -0.021
+     - -
+     - -
+     - -
+     - 50,533 instances, 50.2%
+     - ``r05_placed_timing``; excerpts in ``r08/``
