@@ -21,12 +21,28 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] fmc_enc_ports.sdc]
 
+# ---- Pixel stream -----------------------------------------------------------
+set pixel_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser[*] s_axis_tlast}]
+set_input_delay  {*}$outside -max 2.9 $pixel_inputs
+set_input_delay  {*}$outside -min 0.0 $pixel_inputs
+set_output_delay {*}$outside -max 2.9 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0.0 [get_ports s_axis_tready]
+
+# ---- Code stream ------------------------------------------------------------
+set code_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tlast}]
+set_input_delay  {*}$outside -max 3.6 [get_ports m_axis_tready]
+set_input_delay  {*}$outside -min 0.0 [get_ports m_axis_tready]
+set_output_delay {*}$outside -max 3.6 $code_outputs
+set_output_delay {*}$outside -min 0.0 $code_outputs
+
 # ---- Scan ports -------------------------------------------------------------
-# The chains still link the flops in this mode, so the scan ports get the
-# pixel stream's budget to keep every path timed.
-set_input_delay  {*}$outside -max 2.9 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 2.9 [get_ports {scan_out[*]}]
+# scan_in is tied low at chip level outside test, as the integration notes
+# require, so the first flop of each chain captures a constant there.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+# scan_out toggles with the last flop of each chain in mission mode too. The
+# limits give it a budget only in shift mode, so it keeps the shift budget here
+# to stay timed (listed in signoff/pending).
+set_output_delay {*}$outside -max 6.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # ---- Reset ------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# fmc_enc_ports.sdc  Port budgets and margins shared by both modes
+# fmc_enc_ports.sdc  Margins, drivers and loads shared by both modes
 # ============================================================================
 
 if {$::clock_tree_built} {
@@ -20,17 +20,3 @@ set_load 0.020 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tla
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-
-# ---- Pixel stream -----------------------------------------------------------
-set pixel_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser[*] s_axis_tlast}]
-set_input_delay  {*}$outside -max 2.9 $pixel_inputs
-set_input_delay  {*}$outside -min 0.0 $pixel_inputs
-set_output_delay {*}$outside -max 2.9 [get_ports s_axis_tready]
-set_output_delay {*}$outside -min 0.0 [get_ports s_axis_tready]
-
-# ---- Code stream ------------------------------------------------------------
-set code_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tlast}]
-set_input_delay  {*}$outside -max 3.6 [get_ports m_axis_tready]
-set_input_delay  {*}$outside -min 0.0 [get_ports m_axis_tready]
-set_output_delay {*}$outside -max 3.6 $code_outputs
-set_output_delay {*}$outside -min 0.0 $code_outputs

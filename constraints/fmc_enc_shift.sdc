@@ -25,9 +25,20 @@ set_input_delay  {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 6.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
+# ---- Stream ports -----------------------------------------------------------
+# In test mode the stream inputs are held low at chip level, as the
+# integration notes require, so no beat is presented during shift or capture.
+set_case_analysis 0 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser[*] s_axis_tlast m_axis_tready}]
+# The stream outputs still toggle in capture. The limits give them a budget
+# only in mission mode, so they keep that budget here to stay timed (listed in
+# signoff/pending).
+set_output_delay {*}$outside -max 3.6 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tlast}]
+set_output_delay {*}$outside -min 0.0 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tlast}]
+set_output_delay {*}$outside -max 2.9 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0.0 [get_ports s_axis_tready]
+
 # ---- Reset ------------------------------------------------------------------
-# The tester drives rst_n in step with the scan clock, and with the
-# synchronizer bypassed it reaches every flop directly, so it is timed as a
-# synchronous input with full recovery and removal checks.
-set_input_delay {*}$outside -max 6.0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+# The tester holds rst_n high while it shifts and captures; the reset itself
+# is applied before the test with the clock stopped. With the synchronizer
+# bypassed, a constant here keeps every flop's reset pin out of the timing.
+set_case_analysis 1 [get_ports rst_n]
