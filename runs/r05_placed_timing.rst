@@ -38,6 +38,7 @@ r05         -2.111     -1071.7     not counted
 r06         -0.416     -19.4       203
 r07         -0.016     -0.034      see report
 r08         -0.013     -0.021      see ``r08/``
+r09         -0.153     -0.224      see ``r09/``
 ==========  =========  ==========  ==========
 
 The goal for the trial netlist, placed slow-corner slack no worse than 5% of
@@ -46,3 +47,10 @@ the period (-0.36 ns), is met from r07 on. In r07 the floorplan check failed one
 300 x 200 um and passes every rule at 141.2 um. The figures include the
 recovery checks of the reset tree. Not checked at placement: hold, the fast
 corner and the shift mode.
+
+Run r09 is the CI run of commit 54dca94 from a clean checkout, after the port
+constraints were arranged by mode. Its slack differs from r08 because the
+constraints changed (``scan_in`` held low and ``scan_out`` timed in mission
+mode), and it is still inside the 5% goal. It is the reference for the README. Its worst path ends at ``scan_out[5]``
+(-0.153 ns), which carries the shift budget of 6 ns in mission mode as listed
+in ``signoff/pending``.

@@ -109,3 +109,13 @@ column.
      - -
      - 50,533 instances, 50.2%
      - ``r05_placed_timing``; excerpts in ``r08/``
+   * - r09
+     - Port constraints by mode (case analysis on held inputs); CI run from a clean checkout of 54dca94
+     - Placement; floorplan check 12 of 12 rules pass
+     - -0.153
+     - -0.224
+     - -
+     - -
+     - -
+     - 50,526 instances, 50.2%
+     - ``r05_placed_timing``; excerpts in ``r09/``

@@ -15,17 +15,18 @@ corner; clock tree, routing, GDS and the full sign-off run are still open.
 
 ## Targets and results
 
-Flow figures come from run r08 (placement with ideal clocks, `runs/r08/`),
+Flow figures come from run r09, the CI run of commit `54dca94` from a clean
+checkout (placement with ideal clocks, `runs/r09/`),
 bench figures from `signoff run signoff/fmc_enc.toml --only
 lock,design,bench,coverage,mutants,faults` on the same RTL, as `make test` runs it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 220 ps uncertainty | 7.27 ns | WNS -0.013 ns, TNS -0.021 ns at placement, ideal clocks | run r08 |
+| Core clock, slow corner, 5% OCV, 220 ps uncertainty | 7.27 ns | WNS -0.153 ns, TNS -0.224 ns at placement, ideal clocks | run r09 |
 | Throughput | 8 cycles a block | 8.0 cycles a block | bench `workload`, `FIGURE cycles_per_block` |
 | Latency, last beat to staging write | 12 cycles | 11 cycles | bench `workload`, `FIGURE block_latency_cycles` |
-| Instances | about 31,000 | 50,533 placed (43,947 synthesized) | run r08, `runs/r02_dpcm_steps.rst` |
-| Utilization ((cells + SRAMs) / core) | 52% at RTL freeze | 50.2% | run r08 floorplan check |
+| Instances | about 31,000 | 50,526 placed (43,947 synthesized) | run r09, `runs/r02_dpcm_steps.rst` |
+| Utilization ((cells + SRAMs) / core) | 52% at RTL freeze | 50.2% | run r09 floorplan check |
 | Bench, coverage, mutants | pass | pass (lines 100%) | `make test-function` |
 | Clock insertion / skew | 2.7 ns / 0.6 ns | not measured on the real RTL | - |
 | Static IR drop | 3% a rail | not measured | - |
