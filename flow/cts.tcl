@@ -198,10 +198,13 @@ proc balance_stages {latest} {
     return [expr {int(($::clock_latest - $latest - $::balance_window / 2.0) / $::balance_stage_ns)}]
 }
 
+# Each insert_buffer puts the new buffer next to the loads, so the last one
+# drives the branch and the others drive one buffer input each.
 proc insert_balance_chain {loads stages location} {
     for {set stage 0} {$stage < $stages} {incr stage} {
         incr ::balance_buffers
-        insert_buffer -buffer_cell $::balance_cell -load_pins $loads -location $location \
+        set cell [expr {$stage == $stages - 1 ? $::balance_cell : $::balance_delay_cell}]
+        insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
             -buffer_name clock_balance_$::balance_buffers -net_name clock_balance_$::balance_buffers
     }
 }
@@ -217,6 +220,15 @@ proc balance_net {net} {
     set late {}
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $load]
+        # A unit's tap drives only its unit gate. The gate is judged in its
+        # place, so that an early unit gets its chain below the gate.
+        if {[string match clock_tap_u_* [get_full_name $cell]]} {
+            set tap_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            set gate_pins [get_pins -of_objects $tap_net -filter "direction == input"]
+            if {[llength $gate_pins] != 1} { error "tap [get_full_name $cell] drives [llength $gate_pins] pins" }
+            set load $gate_pins
+            set cell [get_cells -of_objects $load]
+        }
         if {[get_property $load is_register_clock] && [get_property $cell ref_name] ne $::gate_cell} {
             set child {}
             set latest [get_property $load arrival_max_rise]
@@ -246,11 +258,14 @@ proc balance_net {net} {
     foreach child $late { balance_net $child }
 }
 
-# Each round is timed again, since a buffer gives less delay than the stage
-# estimate where it drives a light load.
+# Each round is legalized and timed again, since a buffer gives less delay
+# than the stage estimate where it drives a light load, and more once
+# legalization has moved a chain's stages apart.
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -resistance [lindex $balance_clock_rc 0] -capacitance [lindex $balance_clock_rc 1]
 set balance_buffers 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
+    if {$round > 1} { detailed_placement }
     estimate_parasitics -placement
     set clock_latest [tcl::mathfunc::max {*}[lmap pin [all_registers -clock_pins] { get_property $pin arrival_max_rise }]]
     set before $balance_buffers

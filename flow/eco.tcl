@@ -602,6 +602,42 @@ foreach inst [lmap inst [$block getInsts] { if {[dict exists $start_cells [$inst
     }
 }
 
+# Sizing alone cannot drive a long wire within the slew limit: in the second
+# B0 build a drive-1 nor4 of the index decode, placed by the input register,
+# drove 700 um to the corridor at 2.81 ns (limit 2.507 ns). A new cell whose
+# output slew on estimated wires passes the flow's slew limit gets a repeater
+# at its own place, which then drives the wire.
+estimate_parasitics -placement
+set long_nets 0
+foreach inst [lmap inst [$block getInsts] { if {[dict exists $start_cells [$inst getName]]} continue; set inst }] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+        if {$slew <= $flow_max_slew} continue
+        lassign [$inst getLocation] x0 y0
+        set loads {}
+        set held {}
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            if {[[$load getInst] isDoNotTouch]} { lappend held [$load getInst] }
+        }
+        if {![llength $loads]} continue
+        incr long_nets
+        puts [format "eco: %s drives at %.3f ns slew, repeater added" [$inst getName] $slew]
+        # A start cell among the loads is held untouchable for the repair;
+        # the repeater only reconnects its input pin, so the hold is lifted
+        # around the insertion.
+        foreach load $held { $load setDoNotTouch 0 }
+        insert_buffer -buffer_cell $eco_bias_cell -location [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]] \
+            -load_pins $loads -buffer_name eco_long -net_name eco_long
+        foreach load $held { $load setDoNotTouch 1 }
+    }
+}
+puts "eco: $long_nets nets of new cells over $flow_max_slew ns slew given a repeater"
+
 set setup_margin_eco [expr {max($setup_margin, 0.0)}]
 foreach check {setup hold} {
     set kept($check) {}

@@ -34,10 +34,23 @@ set cts_buffer_span   600
 set config_leaf_sinks 4
 set clock_trunk_cell  sg13g2_buf_16
 set clock_tap_cell    sg13g2_buf_8
-set balance_cell      sg13g2_buf_16
-set balance_stage_ns  0.13
+# A balancing chain ends in balance_cell, which drives the branch; its other
+# stages are balance_delay_cell, which drives only the next stage. In run r16
+# the 250 chain buffers, all sg13g2_buf_16, drew 1.88 mW of the 7.21 mW idle
+# power (idle power report of that run, summed by instance).
+# A drive-2 buffer gave 0.18 to 0.24 ns a stage once legalized apart from its
+# neighbours, a drive-4 buffer is less sensitive to that wire.
+set balance_cell       sg13g2_buf_16
+set balance_delay_cell sg13g2_buf_4
+set balance_stage_ns   0.15
 set balance_window    0.30
 set balance_rounds    6
+# Clock wire resistance and capacitance per um for the balancing estimate.
+# The platform's value (2.49e-3 kohm, 1.45e-4 pF) put the branches of run
+# r16 0.13 to 0.32 ns above their extracted arrivals, unevenly, so that the
+# configuration branch, balanced last, arrived 0.11 ns after all others. With
+# this value the branches' mean arrivals lay within 0.05 ns of extraction.
+set balance_clock_rc   {0.9e-3 1.6e-4}
 
 # ---- Timing repair ----------------------------------------------------------
 # Data slew held by every repair, well inside the Liberty limit (2.5 ns slow)

@@ -87,7 +87,9 @@ check-eco-frozen-selftest:
 
 B0_START ?= build/fmc_enc/6_final.odb
 B0_MAKE   = $(MAKE) BUILD=$(B0_BUILD) ECO_START=$(B0_START) RTL="$$(ls $(B0_SRC)/rtl/*.sv | tr '\n' ' ')" \
-            CHAIN_REPORT=$(B0_BUILD)/reports/4_scan_chains.rpt
+            CHAIN_REPORT=$(B0_BUILD)/reports/4_scan_chains.rpt \
+            TIMING_LIMITS=scripts/own_timing/limits_b0.tcl LEAVES_CASES=config_leaves_b0 \
+            POWER_TB=$(B0_SRC)/tb/fmc_enc_tb.sv
 
 b0-gds:
 	@test -f $(B0_START) || { echo "no start database $(B0_START): build A0 first"; exit 1; }

@@ -73,7 +73,9 @@ check-scan-shift-selftest: $(SIM_DIR)/sg13g2_cells.v $(SCAN_SCRIPTS) scripts/net
 
 # ---- Workload simulation ----------------------------------------------------
 # The simulator is rebuilt when the netlist or a source changes in content.
-POWER_SOURCES = tb/fmc_enc_tb.sv scripts/netlist_sim/power_main.cpp $(CELL_MODELS) $(SRAM_MODELS)
+# B0's build runs its own (patched) bench, mk/eco.mk.
+POWER_TB     ?= tb/fmc_enc_tb.sv
+POWER_SOURCES = $(POWER_TB) scripts/netlist_sim/power_main.cpp $(CELL_MODELS) $(SRAM_MODELS)
 
 $(POWER_DIR)/sources.key: $(SIM_DIR)/sg13g2_cells.v FORCE
 	@test -f $(NETLIST) || { echo "FAIL idle_power: missing input $(NETLIST)"; exit 1; }

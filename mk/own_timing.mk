@@ -15,6 +15,8 @@ FUNC_SDC       ?= constraints/fmc_enc_func.sdc
 SHIFT_SDC      ?= constraints/fmc_enc_shift.sdc
 HOLD_SESSIONS  ?= func:slow func:fast shift:slow shift:fast
 TIMING_THREADS ?= 4
+# Self-test cases of the configuration leaves: A0's, or B0's (mk/eco.mk)
+LEAVES_CASES   ?= config_leaves
 
 TIMING_FILES = $(wildcard $(TIMING_DIR)/*) flow/kit.tcl $(SETTINGS) $(wildcard constraints/*.sdc)
 TIMING_ENV   = env THREADS=$(TIMING_THREADS) OPENROAD="$(OPENROAD)"
@@ -102,6 +104,6 @@ check-sram-hold-selftest: $(ODB) $(TIMING_FILES)
 	$(call timing_selftest,sram_hold,check_sram_hold,$(ODB),$(PARASITICS))
 
 check-config-leaves-selftest: $(LEAVES_ODB) $(TIMING_FILES)
-	$(call timing_selftest,config_leaves,check_config_leaves,$(LEAVES_ODB),none)
+	$(call timing_selftest,$(LEAVES_CASES),check_config_leaves,$(LEAVES_ODB),none)
 
 own-timing-selftest: check-clock-selftest check-sram-hold-selftest check-config-leaves-selftest

@@ -43,7 +43,8 @@ proc fanout_of {net} {
         if {$line eq "" || $line eq "max fanout" || [regexp {^Pin \S+$} $line] || [regexp {^-+$} $line]} continue
         if {[regexp {^max fanout\s+(\d+(?:\.\d+)?)$} $line -> limit]} continue
         if {[regexp {^fanout\s+(\d+)$} $line -> fanout]} continue
-        if {[regexp {^Slack\s+-?\d+(?:\.\d+)? \((MET|VIOLATED)\)$} $line]} continue
+        # The slack of a fanout one over its limit prints without a figure
+        if {[regexp {^Slack\s+(?:-?\d+(?:\.\d+)? )?\((MET|VIOLATED)\)$} $line]} continue
         error "unparsed line in the fanout report of $net: '$line'"
     }
     if {$limit eq "" || $fanout eq ""} { error "no fanout limit reported for $net" }
@@ -128,10 +129,35 @@ verdict leaves_found [expr {$registers > 0 && [dict size $leaves] > 0}] [dict si
     "$registers registers of u_config on [dict size $leaves] leaf nets"
 verdict leaf_sinks [expr {[dict size $leaves] && $largest <= $leaf_sink_limit}] $largest $leaf_sink_limit \
     "largest leaf carries $largest sinks, limit $leaf_sink_limit"
-verdict leaf_room [expr {$roomy >= $eco_leaf_count}] $roomy "at least $eco_leaf_count" \
-    "$roomy leaves with $eco_loads_per_leaf or more free loads under the fanout limit"
-verdict leaves_beside_selector [expr {[llength $beside] >= $eco_leaf_count}] [llength $beside] "at least $eco_leaf_count" \
-    [format "%d roomy leaves in the corridor and within %.0f um of the selector %s" [llength $beside] $leaf_distance_limit [lrange $beside 0 3]]
+# A0 keeps room for ECO-1's flops beside the selector. B0 has used it: its
+# new registers must hang on the leaf buffers that A0 built, and no leaf may
+# pass its fanout limit.
+if {$leaf_stepping eq "A0"} {
+    verdict leaf_room [expr {$roomy >= $eco_leaf_count}] $roomy "at least $eco_leaf_count" \
+        "$roomy leaves with $eco_loads_per_leaf or more free loads under the fanout limit"
+    verdict leaves_beside_selector [expr {[llength $beside] >= $eco_leaf_count}] [llength $beside] "at least $eco_leaf_count" \
+        [format "%d roomy leaves in the corridor and within %.0f um of the selector %s" [llength $beside] $leaf_distance_limit [lrange $beside 0 3]]
+} elseif {$leaf_stepping eq "B0"} {
+    set over [lmap row $rows { if {[lindex $row 4] >= 0} continue; lindex $row 0 }]
+    verdict leaf_fanout [expr {[llength $rows] && ![llength $over]}] [llength $over] 0 \
+        "[llength $over] leaves over their fanout limit [lrange $over 0 3]"
+    set on_leaf 0
+    set off_leaf {}
+    set eco_pins [lsearch -all -inline [lmap pin [all_registers -clock_pins] { get_full_name $pin }] $eco_register_pattern]
+    foreach name $eco_pins {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+        if {[llength $driver] == 1 && [string match u_config.clock_leaf_* [get_full_name [get_cells -of_objects $driver]]]} {
+            incr on_leaf
+        } else {
+            lappend off_leaf $name
+        }
+    }
+    verdict eco_registers_on_leaves [expr {[llength $eco_pins] == $eco_register_count && ![llength $off_leaf]}] \
+        "$on_leaf of [llength $eco_pins]" "$eco_register_count of $eco_register_count" \
+        "[llength $eco_pins] registers match $eco_register_pattern, $on_leaf on A0's leaf buffers, off them: [lrange $off_leaf 0 3]"
+} else {
+    error "leaf_stepping must be A0 or B0, not '$leaf_stepping'"
+}
 
 # ---- Tables -----------------------------------------------------------------
 line ""

@@ -16,7 +16,8 @@ set hold_slack_floor    0.0
 set hold_report_count   10
 
 # ---- Configuration leaves ---------------------------------------------------
-# ECO-1 hangs eight flops on two leaves, four on each.
+# ECO-1 hangs eight flops on two leaves, four on each. A0 keeps the room.
+set leaf_stepping       A0
 set leaf_sink_limit     4
 set eco_leaf_count      2
 set eco_loads_per_leaf  4
