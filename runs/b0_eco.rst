@@ -103,3 +103,17 @@ electrical,frozen,routing,slack,goals`` on it (not a full sign-off) gave:
   repeater; A0's two capacitance pins remain.
 
 Its DRC, LVS, bench, equivalence and own checks were not run before the stop.
+
+Release 1.1
+-----------
+Release 1.1 (commit 2674c96) made B0 from its own A0 in one ``make signoff``.
+The ECO repeated seven new nets whose estimated slew passed 1.0 ns, among them
+the index decode's nor4_1 cells. Sign-off: 28 checks passed, setup -1.187 ns at
+46 endpoints (pending); ``electrical`` and ``drc`` failed only on their pending
+rows, which had nothing left to cover and are removed; frozen items and the
+258-cell disturbance goal pass. Own checks: skew 0.537 ns, insertion 2.434 ns,
+utilization 51.85%, SRAM hold +0.085 ns, scan shift through eight chains, the
+configuration leaves under B0's rule, SRAM places and supply wires unchanged,
+all pass; idle power, now built and run with B0's bench, is 15.18% (miss,
+pending). Excerpts are in ``rel11/``.
+

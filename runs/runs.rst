@@ -234,3 +234,23 @@ column.
      - 9,762 minimum-area and 3 spacing markers (database saved after extraction)
      - 279 cells added, 0 moved
      - ``b0_eco``; excerpts in ``rel1/``
+   * - t17
+     - Clock balancing on calibrated wire estimates, drive-4 chain stages, chains below unit gates; from r16's placement, 6 threads
+     - GDS; ``make check-clock`` only
+     - -0.125 (flow's view, last repair round)
+     - n/a
+     - +0.082 (flow's view)
+     - 0 (flow's view)
+     - 0 router markers
+     - 51.74%, skew 0.537 ns
+     - ``r17_release11``
+   * - rel11
+     - Release run: ``make signoff`` from a clean checkout of commit 2674c96, 8 threads
+     - A0 and B0 GDS, views, sign-off and own checks
+     - A0 -0.091 (7 endpoints); B0 -1.187 (46 endpoints)
+     - A0 -0.266; B0 -27.62
+     - +0.082
+     - 0
+     - clean in both
+     - A0 936,553 um2 of cells, 51.74%; B0 258 ECO cells
+     - ``r17_release11``; excerpts in ``rel11/``

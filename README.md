@@ -8,47 +8,46 @@ block in IHP SG13G2 with eight kit SRAMs: four 256x48 line buffers and four
 256x64 staging memories. Stepping A0 is built from the RTL; stepping B0 adds
 ECO-1 (palette preference) on the routed A0 database.
 
-![Routed block, stepping A0](runs/r16/fmc_enc_routed.png)
+![Routed block, stepping A0, release 1.1](runs/rel11/fmc_enc_routed.png)
 
-The block is **not signed off**, in either stepping. Release 1.0 is the
-release run of this session: `make signoff` from a clean checkout of commit
-5f51c59 for A0, and `make b0-signoff` at commit 1d07100 on that run's A0
-database for B0, after the release checkout's own B0 step had stopped on the
-ECO script of 5f51c59 (RSZ-3006). A0 gave SIGNOFF FAIL with 28 checks passed
-and `slack` and `electrical` failed; B0 gave SIGNOFF FAIL with 26 passed and
-`slack`, `electrical`, `routing`, `drc` and `frozen` failed
-(`runs/rel1/`, `runs/r15_closure.rst`, `runs/b0_eco.rst`). The later run r16
-(flow of commit c027eca) is the best A0 so far: `signoff run` on it passed 28
-checks. Its setup miss (-0.080 ns at 5 endpoints) is its only design miss in
-that run; `electrical` failed only on two pending rows that it no longer
-needed, and `record` on figures that moved from r14's. It is not a release
-run. Every miss stands in `signoff/pending` with its
-figure and cause.
+The block is **not signed off**, in either stepping. Release 1.1 is one
+`make signoff` from a clean checkout of commit 2674c96, which built A0, signed
+it off, ran the own checks, then made B0 by ECO-1 on that A0 database and
+signed it off. A0 gave SIGNOFF OPEN with 29 checks passed: its only miss is
+setup (-0.091 ns at 7 of 14,880 endpoints), listed in `signoff/pending`; of the
+own checks only idle power misses (15.20% against 15%). B0 gave SIGNOFF FAIL
+with 28 passed: setup misses by -1.187 ns at 46 endpoints (pending), and
+`electrical` and `drc` failed only because their pending rows had nothing left
+to cover; those rows are now removed. B0's idle power is 15.18%. Every miss
+stands in `signoff/pending` with its figure and cause (`runs/rel11/`,
+`runs/r17_release11.rst`).
 
 ## Targets and results
 
 The sign-off figures come from `signoff run` on each database, the others from
-the project's own checks (`mk/`). A0 is the release run (commit 5f51c59) and
-r16 (commit c027eca); B0 is ECO-1 on the release run's A0 database (commit
-1d07100). `runs/signoff.csv` holds the release run's recorded figures.
+the project's own checks (`mk/`). Both steppings are release 1.1 (commit
+2674c96, one `make signoff` from a clean checkout); the release 1.0 column is
+kept for comparison. `runs/signoff.csv` holds release 1.1's recorded figures.
 
-| Target | Limit | A0, release | A0, r16 | B0, release |
+| Target | Limit | A0, release 1.1 | B0, release 1.1 | A0, release 1.0 |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | -0.426 ns, 36 endpoints | -0.080 ns, 5 endpoints | -2.081 ns, 203 endpoints |
-| Hold, every mode and corner | slack >= 0 | pass | pass | pass |
-| Slew, capacitance, fanout, port buffers | Liberty limits | 2 slew and 3 capacitance pins over | pass | slew and capacitance as A0, fanout 16 at 5 pins |
-| DRC, LVS, antennas, routing | clean | clean | clean | routing and DRC fail (minimum area), LVS and antennas clean |
-| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | - | 279 added, 0 moved; clock tree fails on the excepted name |
-| Throughput | 8 cycles a block | 8.0 | 8.0 | 8.0 |
+| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | -0.091 ns, 7 endpoints | -1.187 ns, 46 endpoints | -0.426 ns, 36 endpoints |
+| Hold, every mode and corner | slack >= 0 | pass (+0.082 ns) | pass (+0.082 ns) | pass |
+| Slew, capacitance, fanout, port buffers | Liberty limits | pass | pass | 2 slew and 3 capacitance pins over |
+| DRC, LVS, antennas, routing | clean | pass | pass | pass |
+| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 258 cells (sign-off count) | - |
+| Throughput | 8 cycles a block | 8 | 8 | 8 |
 | Latency, last beat to staging write | 12 cycles | 11 | 11 | 11 |
-| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.360 / 0.662 ns | 2.341 / 0.637 ns | 2.424 / 0.717 ns |
-| Utilization ((cells + SRAMs) / core) | 52% | 51.18% | 51.64% | 51.28% |
-| Idle power | 15% of workload | 15.66% | 15.45% | did not build (own check) |
-| SRAM input hold, four sessions | slack >= 0 | +0.030 ns | +0.082 ns | +0.041 ns |
-| Scan shift, 8 chains | pass | pass | pass | pass (one chain of 747) |
+| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.417 / 0.537 ns | 2.434 / 0.537 ns | 2.360 / 0.662 ns |
+| Utilization ((cells + SRAMs) / core) | 52% | 51.74% | 51.85% | 51.18% |
+| Idle power | 15% of workload | 15.20% | 15.18% | 15.66% |
+| SRAM input hold, four sessions | slack >= 0 | +0.084 ns | +0.085 ns | +0.030 ns |
+| Configuration leaves | A0: room for ECO-1; B0: its flops on A0's leaves | pass | pass | pass |
+| Scan shift, 8 chains | pass | pass | pass | pass |
 | Four-state reset, control outputs | no X | pass | pass | pass |
 | Bench, coverage, mutants, gate-level simulation, equivalence | pass | pass | pass | pass |
 | Static IR drop, power grid | 3% a rail | pass | pass | pass |
+| SRAM places and supply wires kept (own check) | unchanged | - | pass | - |
 
 The requirements estimate about 31,000 instances. The design synthesizes to
 40,937 cells at `DPCM_STEPS` = 2 and about 6,700 more for each further step, so
@@ -62,6 +61,7 @@ The releases are listed below.
 | Release | Commit | Contents |
 |---|---|---|
 | 1.0 | 5f51c59 (A0), 1d07100 (B0) | A0 and B0 GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode; not signed off |
+| 1.1 | 2674c96 (A0 and B0, one `make signoff`) | The same views of both steppings; not signed off (setup of both, idle power of both) |
 
 ## Building and testing
 
@@ -105,19 +105,17 @@ link to a cache folder.
 
 ## Open items
 
-Each sign-off miss stands in `signoff/pending` with its figure and cause.
+Each miss stands in `signoff/pending` with its figure and cause.
 
-- Setup: -0.080 ns at 5 endpoints in r16 (-0.426 ns in the release run); the
-  repair rounds after routing stop on RSZ-0074.
-- Clock skew 0.637 ns against 0.6 ns (r16) and idle power 15.45% against 15%:
-  the balancing chains overshoot the configuration branch after extraction,
-  and most of them sit on ungated branches.
-- B0: setup -2.081 ns on the bias paths; fanout on new nets; minimum-area
-  markers because the ECO saved its database after extraction; the frozen
-  table's exception named the leaves instead of the new flops; idle power did
-  not build; the configuration-leaf check holds A0's four sinks a leaf, which
-  B0 exceeds by design. A second B0 build with the fixed script (284 cells
-  added) passed routing, frozen and the frozen-item check in a partial
-  sign-off, with setup at -1.992 ns and a slew miss on the bias write decode
-  (`runs/b0_eco.rst`); its full sign-off has not run.
+- A0 setup: -0.091 ns at 7 endpoints (release 1.1), from the input unit's
+  pointer logic to the staging credits; the repair rounds after routing leave
+  it.
+- Idle power: 15.20% (A0) and 15.18% (B0) against 15%. The balancing chains
+  now use drive-4 stages (r16: 15.45%); the rest of the idle power is the
+  ungated tree, the trunk and the leaf gate clones' clock pins.
+- B0 setup: -1.187 ns at 46 endpoints. ECO-1 puts the bias subtraction in the
+  same cycle as the selector's comparators (about 2.9 ns added), which sizing
+  within the 300-cell allowance cannot recover. Moving the subtraction ahead
+  of the palette error register would change the write-to-use boundary of the
+  specification and is not done.
 - `signoff run --release` was not run, since items are pending.
