@@ -262,3 +262,44 @@ proc report_hold_summary {name} {
     }
     report_worst_slack -min -digits 3 >> $handle.tns.rpt
 }
+
+# ---- Routing helpers ---------------------------------------------------------
+# The wires of the named nets are destroyed, so that incremental routing
+# routes them again; supply nets keep theirs. Returns the count.
+proc destroy_net_wires {names} {
+    set block [ord::get_db_block]
+    set destroyed 0
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
+# Antenna repair reroutes the touched nets, so at most three rounds are run.
+# Returns the number of rounds.
+proc repair_antenna_rounds {route_args} {
+    set rounds 0
+    while {[check_antennas] && $rounds < 3} {
+        repair_antennas $::antenna_cell -iterations 1
+        detailed_route {*}$route_args
+        incr rounds
+    }
+    return $rounds
+}
+
+# The router's report lists one marker per violation.
+proc route_markers {report} {
+    set markers 0
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {[string match "violation type:*" [string trim $line]]} { incr markers }
+    }
+    close $handle
+    return $markers
+}

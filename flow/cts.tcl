@@ -160,6 +160,36 @@ foreach buffer [get_cells clkbuf_*] {
     }
 }
 
+# ---- Leaf buffers of the ungated tree ---------------------------------------
+# The tree builder has only sg13g2_buf_16 to choose from, and its leaf
+# buffers drive up to eight gate and register clock pins nearby. Below the
+# ungated tap the clock never stops: on release 1.1's final database, with its
+# idle activity, the 87 leaf buffers of that tree drew 2.36 mW of the 7.49 mW
+# idle total, and as sg13g2_buf_8 in place the total fell to 6.48 mW. Those
+# leaf buffers are resized before balancing, so that the balance sees their
+# delay. The gated trees keep their buffers: they stop in idle.
+proc tree_leaf_buffers {net} {
+    set leaves {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[get_property $cell ref_name] ni $::clock_buffers} continue
+        set child [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        # Dummy loads of the tree builder drive nothing
+        if {$child eq "NULL" || ![llength $child]} continue
+        set below [tree_leaf_buffers $child]
+        set buffers 0
+        foreach pin [get_pins -quiet -of_objects $child -filter "direction == input"] {
+            if {[get_property [get_cells -of_objects $pin] ref_name] in $::clock_buffers} { incr buffers }
+        }
+        if {$buffers == 0} { lappend leaves $cell } else { lappend leaves {*}$below }
+    }
+    return $leaves
+}
+set ungated_leaves [tree_leaf_buffers [get_nets -of_objects [get_pins clock_tap_ungated*/X]]]
+foreach cell $ungated_leaves { replace_cell $cell $ungated_leaf_cell }
+puts "ungated tree: [llength $ungated_leaves] leaf buffers resized to $ungated_leaf_cell"
+if {![llength $ungated_leaves]} { error "no leaf buffers found below the ungated tap" }
+
 # ---- Branch balancing -------------------------------------------------------
 # The tree builder runs without insertion-delay balancing, which padded each
 # level of the gated tree to its slowest branch and added up to 2 ns. Early

@@ -675,27 +675,13 @@ foreach inst [$block getInsts] {
         && [lindex [dict get $start_cells $name] 1] eq [[$inst getMaster] getName]} continue
     foreach iterm [$inst getITerms] { touch [$iterm getNet] }
 }
-set rerouted 0
-foreach name [lsort -unique $touched_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
+set rerouted [destroy_net_wires $touched_nets]
 global_route -end_incremental
 global_connect
 set route_args [list -droute_end_iter $route_iterations -verbose 1 -output_drc $reports/eco_route_drc.rpt]
 detailed_route {*}$route_args
 
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas $antenna_cell -iterations 1
-    detailed_route {*}$route_args
-    incr rounds
-}
+set rounds [repair_antenna_rounds $route_args]
 
 # ---- Disturbance ---------------------------------------------------------------
 set added 0

@@ -58,24 +58,13 @@ while {1} {
 }
 
 # ---- Antennas ---------------------------------------------------------------
-# Each repair round reroutes the touched nets, so at most three are run.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas $antenna_cell -iterations 1
-    detailed_route {*}$route_args
-    incr rounds
-}
+set rounds [repair_antenna_rounds $route_args]
 check_antennas -report_file $reports/5_2_route_antennas.rpt
 
 # ---- Checks -----------------------------------------------------------------
 # The router's report lists one marker per violation. Any marker, unrouted
 # net or antenna violation stops the flow here.
-set markers 0
-set handle [open $reports/5_2_route_drc.rpt]
-foreach line [split [read $handle] \n] {
-    if {[string match "violation type:*" [string trim $line]]} { incr markers }
-}
-close $handle
+set markers [route_markers $reports/5_2_route_drc.rpt]
 set antennas [check_antennas]
 set handle [open $reports/5_2_route.rpt w]
 puts $handle [format "%-24s %8d" "router violations" $markers]

@@ -34,6 +34,8 @@ set cts_buffer_span   600
 set config_leaf_sinks 4
 set clock_trunk_cell  sg13g2_buf_16
 set clock_tap_cell    sg13g2_buf_8
+# Leaf buffers of the ungated tree, whose clock runs in idle (cts.tcl)
+set ungated_leaf_cell sg13g2_buf_8
 # A balancing chain ends in balance_cell, which drives the branch; its other
 # stages are balance_delay_cell, which drives only the next stage. In run r16
 # the 250 chain buffers, all sg13g2_buf_16, drew 1.88 mW of the 7.21 mW idle
@@ -67,6 +69,12 @@ set grt_repair_passes 20
 set grt_antenna_iters 2
 set route_iterations  64
 set route_repair_rounds 3
+# Closing rounds on the routed database (route_close.tcl): delay-only
+# buffers of these masters, driving one load within this span (um), are
+# removed from failing paths.
+set close_rounds         2
+set close_buffer_pattern sg13g2_buf_*
+set close_buffer_span    30.0
 
 # ---- Finishing --------------------------------------------------------------
 # Plain fill only: decap cells break Metal1 spacing (M1.b) beside some cells.
