@@ -303,3 +303,80 @@ proc route_markers {report} {
     close $handle
     return $markers
 }
+
+# ---- Delay-only buffers ------------------------------------------------------
+# Release 1.1 signed off A0 at -0.091 ns on 7 endpoints. Its worst paths carry
+# series chains of sg13g2_buf_2 that repair rounds after routing strung on
+# short nets: rebuffer9464 to rebuffer9467 on the path into
+# u_staging.credits[0] drive 3 to 4 fF each and add 0.41 ns, rebuffer9457 and
+# rebuffer9458 on the path into u_input.s_axis_tready add 0.33 ns, while the
+# hold slack through them is 0.78 ns (paths read on its final database).
+# A buffer on a failing setup path counts as a delay-only buffer when it
+# drives one load within delay_buffer_span um and its removal keeps the hold
+# slack through it above the hold margin. Its delay at the slow corner stands
+# for the hold slack that its removal costs, which overstates the fast
+# corner's delay.
+proc delay_only_buffers {} {
+    # The paths are read from the timing report: walking the path objects
+    # (the points property) crashed OpenROAD 26Q2 in PathExpanded on this
+    # database. Each data line of a path gives its pin, master and arrival;
+    # the capture clock's lines come after "data arrival time".
+    sta::redirect_string_begin
+    report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 0.0 -fields {input_pins} -digits 4
+    set text [sta::redirect_string_end]
+    set paths {}
+    set points {}
+    set data 0
+    foreach line [split $text \n] {
+        if {[string match "Startpoint:*" $line]} {
+            set points {}
+            set data 1
+        } elseif {[string match "*data arrival time*" $line]} {
+            if {$data} { lappend paths $points }
+            set data 0
+        } elseif {$data && [regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$} $line -> arrival pin master]} {
+            lappend points [list $pin $master $arrival]
+        }
+    }
+    if {[sta::worst_slack -max] < 0 && ![llength $paths]} { error "no failing path read from the timing report" }
+    set chosen [dict create]
+    foreach points $paths {
+        set removed 0.0
+        set input_arrival ""
+        foreach point $points {
+            lassign $point pin master arrival
+            if {![string match $::delay_buffer_pattern $master]} {
+                set input_arrival ""
+                continue
+            }
+            if {[string match */A $pin]} {
+                set input_arrival $arrival
+                continue
+            }
+            if {$input_arrival eq "" || ![string match */X $pin]} continue
+            set cell [get_cells [file dirname $pin]]
+            set pin [get_pins $pin]
+            set name [get_full_name $cell]
+            set delay [expr {$arrival - $input_arrival}]
+            if {[dict exists $chosen $name]} {
+                set removed [expr {$removed + $delay}]
+                continue
+            }
+            set inst [[ord::get_db_block] findInst $name]
+            if {[$inst isDoNotTouch]} continue
+            set net [[$inst findITerm X] getNet]
+            if {[$net getSigType] eq "CLOCK"} continue
+            set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+            if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
+            lassign [[lindex $loads 0] getAvgXY] found x1 y1
+            lassign [[$inst findITerm X] getAvgXY] found x0 y0
+            if {abs($x1 - $x0) + abs($y1 - $y0) > $::delay_buffer_span * [[ord::get_db_block] getDbUnitsPerMicron]} continue
+            set hold [get_property $pin slack_min]
+            if {$hold - $removed - $delay < $::hold_margin} continue
+            dict set chosen $name $delay
+            set removed [expr {$removed + $delay}]
+        }
+    }
+    return [dict keys $chosen]
+}

@@ -68,13 +68,13 @@ set antenna_cell      sg13g2_antennanp
 set grt_repair_passes 20
 set grt_antenna_iters 2
 set route_iterations  64
-set route_repair_rounds 3
-# Closing rounds on the routed database (route_close.tcl): delay-only
-# buffers of these masters, driving one load within this span (um), are
-# removed from failing paths.
-set close_rounds         2
-set close_buffer_pattern sg13g2_buf_*
-set close_buffer_span    30.0
+set route_repair_rounds 4
+# From this repair round on, repair after routing sizes and swaps only
+set route_sizing_round  3
+# Delay-only buffers (common.tcl): these masters, driving one load within
+# this span (um), are removed from failing paths in each repair round.
+set delay_buffer_pattern sg13g2_buf_*
+set delay_buffer_span    30.0
 
 # ---- Finishing --------------------------------------------------------------
 # Plain fill only: decap cells break Metal1 spacing (M1.b) beside some cells.
