@@ -19,11 +19,13 @@ detailed_route {*}$route_args
 # (DRT-1010). The router then moves the repaired nets again, so in run r14 a
 # single round left -2.06 ns. Rounds of repair, incremental routing and a new
 # extraction go on until the extracted wires meet every check or the round
-# limit is reached. Each round first removes the delay-only buffers on
-# failing paths (common.tcl). The later rounds size and swap cells only: in
-# release 1.1 and trial t18 the third round, rebuffering again, ended worse
-# than the second (-0.125 against -0.141 ns, -0.170 against -0.113 ns), and
-# the chains that it strung were on the worst paths.
+# limit is reached. The later rounds size and swap cells only: in release
+# 1.1 and trial t18 the third round, rebuffering again, ended worse than the
+# second (-0.125 against -0.141 ns, -0.170 against -0.113 ns), and chains of
+# drive-2 buffers that the rounds strung on short nets lay on the worst paths
+# (rebuffer9464 to rebuffer9467 add 0.41 ns into u_staging.credits[0] in
+# release 1.1). Removing such buffers in a round (remove_buffers) stopped the
+# next repair_design with GRT-0703 in trial t18, so they are not removed.
 set_dont_use $resizer_dont_use
 set round 0
 while {1} {
@@ -44,20 +46,6 @@ while {1} {
     # (RSZ-0074, seen in round 2 of run r15b). What it repaired until then is
     # kept and routed, and the rounds end there.
     set stopped [catch {
-        set names [delay_only_buffers]
-        puts "route repair round $round: [llength $names] delay-only buffers removed: $names"
-        # The nets on both sides of a removed buffer merge under one of their
-        # names, and lose their wires. remove_buffers with no argument strips
-        # every buffer, the clock tree too.
-        set merged {}
-        foreach name $names {
-            foreach pin {A X} { lappend merged [[[[ord::get_db_block] findInst $name] findITerm $pin] getNet] }
-        }
-        set merged [lmap net $merged { $net getName }]
-        if {[llength $names]} {
-            remove_buffers {*}$names
-            destroy_net_wires $merged
-        }
         repair_design
         set sequence {}
         if {$round >= $route_sizing_round} { set sequence [list -sequence unbuffer,sizeup,swap] }

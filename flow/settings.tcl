@@ -71,10 +71,6 @@ set route_iterations  64
 set route_repair_rounds 4
 # From this repair round on, repair after routing sizes and swaps only
 set route_sizing_round  3
-# Delay-only buffers (common.tcl): these masters, driving one load within
-# this span (um), are removed from failing paths in each repair round.
-set delay_buffer_pattern sg13g2_buf_*
-set delay_buffer_span    30.0
 
 # ---- Finishing --------------------------------------------------------------
 # Plain fill only: decap cells break Metal1 spacing (M1.b) beside some cells.
