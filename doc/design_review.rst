@@ -83,7 +83,8 @@ The findings, their fixes and their cover are listed below.
        (specification, section 10).
      - ``make check-clock`` on the routed database with extracted parasitics: insertion 2.332 ns and
        skew 0.817 ns in run r14, 2.360 and 0.662 ns in release 1.0, 2.341 and 0.637 ns in run r16,
-       2.417 and 0.537 ns in release 1.1 (A0; B0 2.434 and 0.537 ns): both pass.
+       2.417 and 0.537 ns in release 1.1 (A0; B0 2.434 and 0.537 ns), 2.331 and 0.478 ns in release 1.2
+       (A0; B0 2.339 and 0.479 ns): both pass.
    * - C1
      - At 1920x1080 a frame cut after 241 codes leaves the drain waiting for code 241 in the south pair,
        so the next frame's codes are swapped in pairs and lose ``m_axis_tuser``.
@@ -142,8 +143,8 @@ The findings, their fixes and their cover are listed below.
        slow corner (trial synthesis, ideal wires) plus its wires. The ECO's repair only buffers and resizes
        on the path (specification, section 11.2).
      - Slack of the path: +1.9 ns through the palette error in the rebuilt A0 at the tree stage; B0 of
-       release 1.0 misses setup by 2.081 ns on the bias paths, B0 of release 1.1 by 1.187 ns (open,
-       ``signoff/pending``).
+       release 1.0 misses setup by 2.081 ns on the bias paths, B0 of release 1.1 by 1.187 ns, B0 of
+       release 1.2 by 1.323 ns (open, ``signoff/pending``).
    * - E3
      - The plan's leaves, chain lengths (735 and 736), "chain 3 holds every selector flop" and worst path
        come from run r14, whose RTL registered the winner in the selector. The A0 RTL now registers one-hot

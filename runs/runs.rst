@@ -254,3 +254,23 @@ column.
      - clean in both
      - A0 936,553 um2 of cells, 51.74%; B0 258 ECO cells
      - ``r17_release11``; excerpts in ``rel11/``
+   * - t18
+     - Ungated tree's leaf buffers as drive 8; closing stage on the read-back routed database, then delay-only buffer removal inside the repair rounds; full flow, 8 threads, routing again from its own global route at 6 threads
+     - Routing; the closing stage stopped with DRT-1010, the in-round removal with GRT-0703
+     - -0.170 (flow's view, round 3 of the first routing)
+     - n/a
+     - +0.081 (flow's view)
+     - 0 (flow's view)
+     - not reached
+     - tree stage skew 0.296 ns (estimate)
+     - ``r18_release12``
+   * - rel12
+     - Release run: commit 64e44d3 from a clean checkout; ``make signoff`` for A0 (8 threads), ``make b0-signoff`` in the same checkout for B0 (6 threads)
+     - A0 and B0 GDS, views, sign-off and own checks
+     - A0 -0.085 (9 endpoints); B0 -1.323 (44 endpoints)
+     - A0 -0.351; B0 -31.15
+     - +0.074
+     - 0
+     - clean in both
+     - A0 934,548 um2 of cells, 51.68%; B0 259 ECO cells (sign-off count)
+     - ``r18_release12``; excerpts in ``rel12/``

@@ -8,40 +8,39 @@ block in IHP SG13G2 with eight kit SRAMs: four 256x48 line buffers and four
 256x64 staging memories. Stepping A0 is built from the RTL; stepping B0 adds
 ECO-1 (palette preference) on the routed A0 database.
 
-![Routed block, stepping A0, release 1.1](runs/rel11/fmc_enc_routed.png)
+![Routed block, stepping A0, release 1.2](runs/rel12/fmc_enc_routed.png)
 
-The block is **not signed off**, in either stepping. Release 1.1 is one
-`make signoff` from a clean checkout of commit 2674c96, which built A0, signed
-it off, ran the own checks, then made B0 by ECO-1 on that A0 database and
-signed it off. A0 gave SIGNOFF OPEN with 29 checks passed: its only miss is
-setup (-0.091 ns at 7 of 14,880 endpoints), listed in `signoff/pending`; of the
-own checks only idle power misses (15.20% against 15%). B0 gave SIGNOFF FAIL
-with 28 passed: setup misses by -1.187 ns at 46 endpoints (pending), and
-`electrical` and `drc` failed only because their pending rows had nothing left
-to cover; those rows are now removed. B0's idle power is 15.18%. Every miss
-stands in `signoff/pending` with its figure and cause (`runs/rel11/`,
-`runs/r17_release11.rst`).
+The block is **not signed off**, in either stepping. Release 1.2 is commit
+64e44d3 from one clean checkout: `make signoff` built A0, signed it off and ran
+the own checks, and `make b0-signoff` in the same checkout made B0 by ECO-1 on
+that A0 database and signed it off (started once A0's views existed, beside
+A0's DRC; `runs/r18_release12.rst`). A0 gave SIGNOFF OPEN with 29 checks
+passed: its only miss is setup (-0.085 ns at 9 of 14,880 endpoints), listed in
+`signoff/pending`; every own check passes, idle power now at 13.82% against
+15%. B0 gave SIGNOFF OPEN with 30 checks passed: setup misses by -1.323 ns at 44 endpoints (pending); its own checks all pass, idle power at 13.81%.
+Every miss stands in `signoff/pending` with its figure and cause
+(`runs/rel12/`, `runs/r18_release12.rst`).
 
 ## Targets and results
 
 The sign-off figures come from `signoff run` on each database, the others from
-the project's own checks (`mk/`). Both steppings are release 1.1 (commit
-2674c96, one `make signoff` from a clean checkout); the release 1.0 column is
-kept for comparison. `runs/signoff.csv` holds release 1.1's recorded figures.
+the project's own checks (`mk/`). Both steppings are release 1.2 (commit
+64e44d3, one clean checkout); the release 1.1 column is kept for comparison.
+`runs/signoff.csv` holds release 1.2's recorded figures.
 
-| Target | Limit | A0, release 1.1 | B0, release 1.1 | A0, release 1.0 |
+| Target | Limit | A0, release 1.2 | B0, release 1.2 | A0, release 1.1 |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | -0.091 ns, 7 endpoints | -1.187 ns, 46 endpoints | -0.426 ns, 36 endpoints |
-| Hold, every mode and corner | slack >= 0 | pass (+0.082 ns) | pass (+0.082 ns) | pass |
-| Slew, capacitance, fanout, port buffers | Liberty limits | pass | pass | 2 slew and 3 capacitance pins over |
+| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | -0.085 ns, 9 endpoints | -1.323 ns, 44 endpoints | -0.091 ns, 7 endpoints |
+| Hold, every mode and corner | slack >= 0 | pass (+0.074 ns) | pass (+0.081 ns) | pass (+0.082 ns) |
+| Slew, capacitance, fanout, port buffers | Liberty limits | pass | pass | pass |
 | DRC, LVS, antennas, routing | clean | pass | pass | pass |
-| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 258 cells (sign-off count) | - |
+| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 259 cells (sign-off count) | - |
 | Throughput | 8 cycles a block | 8 | 8 | 8 |
 | Latency, last beat to staging write | 12 cycles | 11 | 11 | 11 |
-| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.417 / 0.537 ns | 2.434 / 0.537 ns | 2.360 / 0.662 ns |
-| Utilization ((cells + SRAMs) / core) | 52% | 51.74% | 51.85% | 51.18% |
-| Idle power | 15% of workload | 15.20% | 15.18% | 15.66% |
-| SRAM input hold, four sessions | slack >= 0 | +0.084 ns | +0.085 ns | +0.030 ns |
+| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.331 / 0.478 ns | 2.339 / 0.479 ns | 2.417 / 0.537 ns |
+| Utilization ((cells + SRAMs) / core) | 52% | 51.68% | 51.78% | 51.74% |
+| Idle power | 15% of workload | 13.82% | 13.81% | 15.20% |
+| SRAM input hold, four sessions | slack >= 0 | +0.074 ns | +0.081 ns | +0.084 ns |
 | Configuration leaves | A0: room for ECO-1; B0: its flops on A0's leaves | pass | pass | pass |
 | Scan shift, 8 chains | pass | pass | pass | pass |
 | Four-state reset, control outputs | no X | pass | pass | pass |
@@ -62,6 +61,7 @@ The releases are listed below.
 |---|---|---|
 | 1.0 | 5f51c59 (A0), 1d07100 (B0) | A0 and B0 GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode; not signed off |
 | 1.1 | 2674c96 (A0 and B0, one `make signoff`) | The same views of both steppings; not signed off (setup of both, idle power of both) |
+| 1.2 | 64e44d3 (A0 by `make signoff`, B0 by `make b0-signoff` in the same checkout) | The same views of both steppings; not signed off (setup of both) |
 
 ## Building and testing
 
@@ -75,7 +75,7 @@ The project needs the installed `signoff` command (the sign-off), Yosys with
 | `make place` | Synthesis, floorplan, power grid, global and detailed placement into `build/fmc_enc` |
 | `make check-floorplan` | The floorplan and scan rules on the placed database |
 | `make check-floorplan-selftest` | Each floorplan rule on its bad input in `tests/cases/floorplan` |
-| `make gds` | Clock tree, global and detailed routing with a repair round on the extracted wires, fill and GDS |
+| `make gds` | Clock tree, global and detailed routing with up to four repair rounds on the extracted wires (sizing only from the third), fill and GDS |
 | `make views` | Hand-off views in `build/fmc_enc/views`: GDS, netlist, LEF, SPEF and a timing model for each corner, SDC for each mode |
 | `make signoff` | A0 from a clean build folder, `signoff run --record` and the own checks, then B0 by `make b0-signoff` |
 | `make check-clock`, `check-sram-hold`, `check-config-leaves` | Own timing checks on the final database (`mk/own_timing.mk`) |
@@ -107,13 +107,14 @@ link to a cache folder.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
-- A0 setup: -0.091 ns at 7 endpoints (release 1.1), from the input unit's
-  pointer logic to the staging credits; the repair rounds after routing leave
-  it.
-- Idle power: 15.20% (A0) and 15.18% (B0) against 15%. The balancing chains
-  now use drive-4 stages (r16: 15.45%); the rest of the idle power is the
-  ungated tree, the trunk and the leaf gate clones' clock pins.
-- B0 setup: -1.187 ns at 46 endpoints. ECO-1 puts the bias subtraction in the
+- A0 setup: -0.085 ns at 9 endpoints (release 1.2), through lane 1's palette
+  trial into `u_lane1.u_palette.low_colour`. Delay-only buffers that the repair
+  rounds string on short nets lie on the worst paths; removing them on the
+  routed database failed twice in trial t18 (DRT-1010 after extraction in a
+  read-back session, GRT-0703 inside the rounds), so the later rounds now only
+  size. An ECO stage that times the read-back database without extracting in
+  its own session is not tried yet.
+- B0 setup: -1.323 ns at 44 endpoints. ECO-1 puts the bias subtraction in the
   same cycle as the selector's comparators (about 2.9 ns added), which sizing
   within the 300-cell allowance cannot recover. Moving the subtraction ahead
   of the palette error register would change the write-to-use boundary of the
