@@ -92,20 +92,27 @@ $(BUILD)/4_place.png: $(KEYS)/4_place_png
 OWN_CHECKS ?= check-four-state check-four-state-selftest own-timing own-timing-selftest \
               check-scan-shift check-scan-shift-selftest check-idle-power check-idle-power-selftest
 
-.PHONY: cts global-route route final gds signoff
+.PHONY: cts global-route route close final gds signoff
 
 $(KEYS)/5_cts: $(BUILD)/4_place.odb flow/cts.tcl $(STAGE_FILES) FORCE
 	$(call content_key,)
 $(KEYS)/5_1_grt: $(BUILD)/5_cts.odb flow/route_global.tcl $(STAGE_FILES) FORCE
 	$(call content_key,)
 # An ECO build (ECO_START set, mk/eco.mk) makes its routed database from the
-# start database instead.
+# start database instead. Stepping A0 gets a closing ECO on its routed
+# database (5_3_close); an ECO build keeps its own repair within the ECO's
+# allowance.
 ifndef ECO_START
 $(KEYS)/5_2_route: $(BUILD)/5_1_grt.odb flow/route_detail.tcl $(STAGE_FILES) FORCE
 	$(call content_key,)
-endif
-$(KEYS)/6_final: $(BUILD)/5_2_route.odb flow/finish.tcl $(STAGE_FILES) FORCE
+$(KEYS)/5_3_close: $(BUILD)/5_2_route.odb flow/route_close.tcl flow/extract.tcl $(STAGE_FILES) FORCE
 	$(call content_key,)
+ROUTED_STAGE = 5_3_close
+else
+ROUTED_STAGE = 5_2_route
+endif
+$(KEYS)/6_final: $(BUILD)/$(ROUTED_STAGE).odb flow/finish.tcl $(STAGE_FILES) FORCE
+	$(call content_key,$(ROUTED_STAGE))
 $(KEYS)/6_final_gds: $(BUILD)/6_final.def flow/gds.py FORCE
 	$(call content_key,)
 $(KEYS)/6_final_png: $(BUILD)/6_final.gds flow/image.py FORCE
@@ -114,6 +121,7 @@ $(KEYS)/6_final_png: $(BUILD)/6_final.gds flow/image.py FORCE
 cts:          $(BUILD)/5_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route:        $(BUILD)/5_2_route.odb
+close:        $(BUILD)/$(ROUTED_STAGE).odb
 final:        $(BUILD)/6_final.odb
 gds:          $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
@@ -126,10 +134,13 @@ $(BUILD)/5_1_grt.odb: $(KEYS)/5_1_grt
 ifndef ECO_START
 $(BUILD)/5_2_route.odb: $(KEYS)/5_2_route
 	$(call run_stage,$(OPENROAD) flow/route_detail.tcl,5_2_route)
+
+$(BUILD)/5_3_close.odb: $(KEYS)/5_3_close
+	$(call run_stage,$(OPENROAD) flow/route_close.tcl,5_3_close)
 endif
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(KEYS)/6_final
-	$(call run_stage,$(OPENROAD) flow/finish.tcl,6_final)
+	$(call run_stage,env ROUTED_STAGE=$(ROUTED_STAGE) $(OPENROAD) flow/finish.tcl,6_final)
 
 $(BUILD)/6_final.gds: $(KEYS)/6_final_gds
 	$(call run_stage,$(PYTHON) flow/gds.py $(BUILD)/6_final.def $@,6_final_gds)

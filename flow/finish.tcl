@@ -3,7 +3,8 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
-load_stage $build/5_2_route.odb 1
+# The routed database: the closing stage's for A0, the ECO's for B0
+load_stage $build/$::env(ROUTED_STAGE).odb 1
 
 # ---- Fill -------------------------------------------------------------------
 filler_placement $fill_cells

@@ -83,4 +83,10 @@ if {$markers > 0} { error "detailed route left $markers violations" }
 if {$antennas > 0} { error "$antennas nets break the antenna rules" }
 if {![design_is_routed]} { error "design has unrouted nets" }
 
+# The closing stage (route_close.tcl) times the saved database on this
+# extraction, which comes after the antenna rounds' last routing. The
+# database is saved first, since extraction drops the router's patches.
 save_stage 5_2_route
+extract_to_spef 5_2_route
+report_timing_summary 5_2_route
+report_hold_summary 5_2_route

@@ -71,6 +71,19 @@ set route_iterations  64
 set route_repair_rounds 4
 # From this repair round on, repair after routing sizes and swaps only
 set route_sizing_round  3
+# Closing ECO on the routed database (route_close.tcl), at most close_rounds
+# rounds: delay-only buffers of these masters, driving one load within this
+# span (um), are removed from failing paths, and the setup repair aims at
+# this margin with these moves.
+set close_buffer_pattern sg13g2_buf_*
+set close_buffer_span    30.0
+set close_rounds         3
+set close_setup_margin   0.10
+set close_sequence       sizeup
+# Gates on failing paths whose output slew passes close_slew (ns) get a
+# repeater of close_repeater_cell.
+set close_slew           0.5
+set close_repeater_cell  sg13g2_buf_4
 
 # ---- Finishing --------------------------------------------------------------
 # Plain fill only: decap cells break Metal1 spacing (M1.b) beside some cells.
