@@ -115,7 +115,11 @@ The findings, their fixes and their cover are listed below.
      - Medium
      - The boundary is stated in port cycles: a write transferred at edge C applies to blocks whose last
        beat was transferred at edge C - 6 or later (interface, section 3).
-     - B0 is not built yet; the case is in the B0 test plan.
+     - B0 bench run ``boundary``: in mid-traffic, writes placed so that a block's last beat lies at
+       C - 7, C - 6 and C - 5 of the write, with 255 and 0 and then 17 and 130 written, each block's code
+       checked against the model; runs ``stall_write`` (a write held during a full-staging stall) and
+       ``bias_reset`` (reset in mid-traffic, a write in the first cycle after reset). All three passed in
+       the bench of B0's sign-off in release 1.2.
    * - C5
      - Register writes were said never to be held back, but ``s_axis_tready`` is shared with pixel beats and
        falls when staging is full.

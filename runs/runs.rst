@@ -274,3 +274,43 @@ column.
      - clean in both
      - A0 934,548 um2 of cells, 51.68%; B0 259 ECO cells (sign-off count)
      - ``r18_release12``; excerpts in ``rel12/``
+   * - t20
+     - Closing stage on release 1.2's routed A0: delay-only buffer removal, sizing and pin swaps on the routing SPEF; 8 threads
+     - Closing round and finish (extraction)
+     - -0.095 (flow's extraction; +0.005 in the session)
+     - -0.165
+     - +0.081
+     - 0
+     - 0 router markers
+     - n/a
+     - ``r19_closing``
+   * - t21
+     - As t20 without pin swaps; resizer buffering (crash in UnbufferMove, then RSZ-0074), then own repeaters judged in the session
+     - Closing round and finish (extraction)
+     - -0.007 (2 endpoints)
+     - -0.012
+     - +0.081
+     - 0
+     - 0 router markers
+     - n/a
+     - ``r19_closing``
+   * - t22
+     - A second round on t21's result
+     - Closing round; ended with STA-0341 (script rewritten during the run)
+     - +0.100 in the session (stale parasitics), none after routing
+     - n/a
+     - +0.081 (session)
+     - n/a
+     - n/a
+     - n/a
+     - ``r19_closing``
+   * - t23
+     - Repeaters by the slew rule; rounds each extracted in a session of their own (commit 9c8ac9c)
+     - Closing round 1, finish, ``signoff run --only slack``
+     - +0.008 (flow and sign-off)
+     - 0
+     - +0.081
+     - 0
+     - 0 router markers
+     - 42 cells changed, 100 nets routed again
+     - ``r19_closing``; excerpts in ``t23/``

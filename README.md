@@ -75,7 +75,7 @@ The project needs the installed `signoff` command (the sign-off), Yosys with
 | `make place` | Synthesis, floorplan, power grid, global and detailed placement into `build/fmc_enc` |
 | `make check-floorplan` | The floorplan and scan rules on the placed database |
 | `make check-floorplan-selftest` | Each floorplan rule on its bad input in `tests/cases/floorplan` |
-| `make gds` | Clock tree, global and detailed routing with up to four repair rounds on the extracted wires (sizing only from the third), fill and GDS |
+| `make gds` | Clock tree, global and detailed routing with up to four repair rounds on the extracted wires (sizing only from the third), for A0 up to three closing rounds on the routed database (each extracted in a session of its own), fill and GDS |
 | `make views` | Hand-off views in `build/fmc_enc/views`: GDS, netlist, LEF, SPEF and a timing model for each corner, SDC for each mode |
 | `make signoff` | A0 from a clean build folder, `signoff run --record` and the own checks, then B0 by `make b0-signoff` |
 | `make check-clock`, `check-sram-hold`, `check-config-leaves` | Own timing checks on the final database (`mk/own_timing.mk`) |
