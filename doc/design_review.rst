@@ -84,7 +84,8 @@ The findings, their fixes and their cover are listed below.
      - ``make check-clock`` on the routed database with extracted parasitics: insertion 2.332 ns and
        skew 0.817 ns in run r14, 2.360 and 0.662 ns in release 1.0, 2.341 and 0.637 ns in run r16,
        2.417 and 0.537 ns in release 1.1 (A0; B0 2.434 and 0.537 ns), 2.331 and 0.478 ns in release 1.2
-       (A0; B0 2.339 and 0.479 ns): both pass.
+       (A0; B0 2.339 and 0.479 ns), 2.328 and 0.478 ns in release 1.3 (A0; B0 2.335 and 0.479 ns): both
+       pass.
    * - C1
      - At 1920x1080 a frame cut after 241 codes leaves the drain waiting for code 241 in the south pair,
        so the next frame's codes are swapped in pairs and lose ``m_axis_tuser``.
@@ -106,8 +107,8 @@ The findings, their fixes and their cover are listed below.
      - ``fmc_config`` is left out of leaf-gate inference and holds its registers through data multiplexers;
        its clock comes from the configuration unit gate alone (specification, section 7).
      - Synthesis excludes the module; ``make check-config-leaves`` requires two leaves of the
-       configuration gate with four free loads each beside the selector: five in the release run and in
-       run r16. In B0 of the release run the ECO loaded four flops on each of two leaves, and all eight
+       configuration gate with four free loads each beside the selector: five in the release run, in
+       run r16 and in A0 of release 1.3. In B0 of the release run the ECO loaded four flops on each of two leaves, and all eight
        ``PALETTE_BIAS`` flops load and shift (B0 bench runs, scan shift through chain 3 of 747 flops).
    * - C4
      - A ``PALETTE_BIAS`` write right after a frame's last beat changes the selection of blocks already
@@ -119,7 +120,7 @@ The findings, their fixes and their cover are listed below.
        C - 7, C - 6 and C - 5 of the write, with 255 and 0 and then 17 and 130 written, each block's code
        checked against the model; runs ``stall_write`` (a write held during a full-staging stall) and
        ``bias_reset`` (reset in mid-traffic, a write in the first cycle after reset). All three passed in
-       the bench of B0's sign-off in release 1.2.
+       the bench of B0's sign-off in releases 1.2 and 1.3.
    * - C5
      - Register writes were said never to be held back, but ``s_axis_tready`` is shared with pixel beats and
        falls when staging is full.
@@ -148,7 +149,7 @@ The findings, their fixes and their cover are listed below.
        on the path (specification, section 11.2).
      - Slack of the path: +1.9 ns through the palette error in the rebuilt A0 at the tree stage; B0 of
        release 1.0 misses setup by 2.081 ns on the bias paths, B0 of release 1.1 by 1.187 ns, B0 of
-       release 1.2 by 1.323 ns (open, ``signoff/pending``).
+       release 1.2 by 1.323 ns, B0 of release 1.3 by 1.370 ns (open, ``signoff/pending``).
    * - E3
      - The plan's leaves, chain lengths (735 and 736), "chain 3 holds every selector flop" and worst path
        come from run r14, whose RTL registered the winner in the selector. The A0 RTL now registers one-hot

@@ -68,3 +68,15 @@ The recurrence itself meets timing with 0.144 ns to spare after routing. The
 error stage behind it misses by 6 ps at one endpoint; the block's worst path
 (-0.426 ns in that run's sign-off) lies elsewhere, between the input unit and
 the staging unit.
+
+In release 1.3 (commit a23f498, A0's final database with its finish stage's
+SPEF of each corner, the flow's SDC reading, slow corner), the same
+``report_checks`` gave, for the worst endpoint of each register group:
+
+.. code-block:: text
+
+   u_lane0.gen_dpcm[1].u_dpcm_trial.reconstruction[44]_reg/D    8.692    8.514    0.178 (MET)
+   u_lane1.gen_dpcm[1].u_dpcm_trial.sample_error[1]_reg/D       8.711    8.549    0.163 (MET)
+
+Both meet; that release's sign-off passed setup with +0.008 ns at a clock
+gate enable elsewhere (``r20_release13``).

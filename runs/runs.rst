@@ -314,3 +314,13 @@ column.
      - 0 router markers
      - 42 cells changed, 100 nets routed again
      - ``r19_closing``; excerpts in ``t23/``
+   * - rel13
+     - Release run: commit a23f498 from a clean checkout; ``make signoff`` for A0 (8 threads), ``make b0-signoff`` in the same checkout for B0 (6 threads), ``signoff run --release`` for A0
+     - A0 and B0 GDS, views, sign-off and own checks
+     - A0 +0.008 (SIGNOFF PASS); B0 -1.370 (31 endpoints)
+     - A0 0; B0 -30.21
+     - +0.081
+     - 0
+     - clean in both
+     - A0 934,953 um2 of cells, 51.69%; B0 259 ECO cells (sign-off count)
+     - ``r20_release13``; excerpts in ``rel13/``

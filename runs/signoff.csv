@@ -5,36 +5,36 @@ fmc_enc,bench_busy_start_ns,221.736
 fmc_enc,bench_cycles_per_block,8
 fmc_enc,bench_idle_end_ns,337946
 fmc_enc,bench_idle_start_ns,335445
-fmc_enc,cell_area_um2,934548
+fmc_enc,cell_area_um2,934953
 fmc_enc,core_area_um2,3.07796e+06
 fmc_enc,die_area_um2,3.18786e+06
 fmc_enc,excepted_endpoints,6
 fmc_enc,exceptions,8
-fmc_enc,hold_slack_ns,0.073797
+fmc_enc,hold_slack_ns,0.080773
 fmc_enc,max_delays_ns,2
 fmc_enc,period_ns,7.27
-fmc_enc,power_mw,56.1206
-fmc_enc,setup_slack_ns,-0.084697
+fmc_enc,power_mw,56.1364
+fmc_enc,setup_slack_ns,0.008241
 fmc_enc,synth_cells,40937
 fmc_enc,timed_endpoints,44353
-fmc_enc,wire_length_um,3.50977e+06
+fmc_enc,wire_length_um,3.50993e+06
 fmc_enc_b0,bench_block_latency_cycles,11
 fmc_enc_b0,bench_busy_end_ns,335216
 fmc_enc_b0,bench_busy_start_ns,221.736
 fmc_enc_b0,bench_cycles_per_block,8
 fmc_enc_b0,bench_idle_end_ns,337946
 fmc_enc_b0,bench_idle_start_ns,335445
-fmc_enc_b0,cell_area_um2,937720
+fmc_enc_b0,cell_area_um2,938125
 fmc_enc_b0,core_area_um2,3.07796e+06
 fmc_enc_b0,die_area_um2,3.18786e+06
 fmc_enc_b0,eco_cells,259
 fmc_enc_b0,excepted_endpoints,6
 fmc_enc_b0,exceptions,8
-fmc_enc_b0,hold_slack_ns,0.080758
+fmc_enc_b0,hold_slack_ns,0.080573
 fmc_enc_b0,max_delays_ns,2
 fmc_enc_b0,period_ns,7.27
-fmc_enc_b0,power_mw,56.2455
-fmc_enc_b0,setup_slack_ns,-1.32342
+fmc_enc_b0,power_mw,56.2626
+fmc_enc_b0,setup_slack_ns,-1.36974
 fmc_enc_b0,synth_cells,41135
 fmc_enc_b0,timed_endpoints,44401
-fmc_enc_b0,wire_length_um,3.55127e+06
+fmc_enc_b0,wire_length_um,3.55174e+06

@@ -8,39 +8,40 @@ block in IHP SG13G2 with eight kit SRAMs: four 256x48 line buffers and four
 256x64 staging memories. Stepping A0 is built from the RTL; stepping B0 adds
 ECO-1 (palette preference) on the routed A0 database.
 
-![Routed block, stepping A0, release 1.2](runs/rel12/fmc_enc_routed.png)
+![Routed block, stepping A0, release 1.3](runs/rel13/fmc_enc_routed.png)
 
-The block is **not signed off**, in either stepping. Release 1.2 is commit
-64e44d3 from one clean checkout: `make signoff` built A0, signed it off and ran
-the own checks, and `make b0-signoff` in the same checkout made B0 by ECO-1 on
-that A0 database and signed it off (started once A0's views existed, beside
-A0's DRC; `runs/r18_release12.rst`). A0 gave SIGNOFF OPEN with 29 checks
-passed: its only miss is setup (-0.085 ns at 9 of 14,880 endpoints), listed in
-`signoff/pending`; every own check passes, idle power now at 13.82% against
-15%. B0 gave SIGNOFF OPEN with 30 checks passed: setup misses by -1.323 ns at 44 endpoints (pending); its own checks all pass, idle power at 13.81%.
-Every miss stands in `signoff/pending` with its figure and cause
-(`runs/rel12/`, `runs/r18_release12.rst`).
+Stepping **A0 is signed off**; stepping **B0 is not**. Release 1.3 is commit
+a23f498 from one clean checkout: `make signoff` built A0, signed it off and
+ran the own checks, and `make b0-signoff` in the same checkout made B0 by
+ECO-1 on that A0 database and signed it off (started once A0's views existed,
+beside A0's DRC; `runs/r20_release13.rst`). A0 gave SIGNOFF PASS with 30
+checks passed, and `signoff run --release` on the same database SIGNOFF PASS
+with 31; every own check passes (setup +0.008 ns, hold +0.081 ns, idle power
+13.82% against 15%). A0's setup closed by a closing ECO on the routed
+database (stage 5_3_close, `runs/r19_closing.rst`). B0 gave SIGNOFF OPEN with
+30 checks passed: setup misses by -1.370 ns at 31 endpoints, listed in
+`signoff/pending` with its cause; its own checks all pass.
 
 ## Targets and results
 
 The sign-off figures come from `signoff run` on each database, the others from
-the project's own checks (`mk/`). Both steppings are release 1.2 (commit
-64e44d3, one clean checkout); the release 1.1 column is kept for comparison.
-`runs/signoff.csv` holds release 1.2's recorded figures.
+the project's own checks (`mk/`). Both steppings are release 1.3 (commit
+a23f498, one clean checkout); the release 1.2 column is kept for comparison.
+`runs/signoff.csv` holds release 1.3's recorded figures.
 
-| Target | Limit | A0, release 1.2 | B0, release 1.2 | A0, release 1.1 |
+| Target | Limit | A0, release 1.3 | B0, release 1.3 | A0, release 1.2 |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | -0.085 ns, 9 endpoints | -1.323 ns, 44 endpoints | -0.091 ns, 7 endpoints |
-| Hold, every mode and corner | slack >= 0 | pass (+0.074 ns) | pass (+0.081 ns) | pass (+0.082 ns) |
+| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | pass (+0.008 ns) | -1.370 ns, 31 endpoints | -0.085 ns, 9 endpoints |
+| Hold, every mode and corner | slack >= 0 | pass (+0.081 ns) | pass (+0.081 ns) | pass (+0.074 ns) |
 | Slew, capacitance, fanout, port buffers | Liberty limits | pass | pass | pass |
 | DRC, LVS, antennas, routing | clean | pass | pass | pass |
 | Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 259 cells (sign-off count) | - |
 | Throughput | 8 cycles a block | 8 | 8 | 8 |
 | Latency, last beat to staging write | 12 cycles | 11 | 11 | 11 |
-| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.331 / 0.478 ns | 2.339 / 0.479 ns | 2.417 / 0.537 ns |
-| Utilization ((cells + SRAMs) / core) | 52% | 51.68% | 51.78% | 51.74% |
-| Idle power | 15% of workload | 13.82% | 13.81% | 15.20% |
-| SRAM input hold, four sessions | slack >= 0 | +0.074 ns | +0.081 ns | +0.084 ns |
+| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.328 / 0.478 ns | 2.335 / 0.479 ns | 2.331 / 0.478 ns |
+| Utilization ((cells + SRAMs) / core) | 52% | 51.69% | 51.80% | 51.68% |
+| Idle power | 15% of workload | 13.82% | 13.80% | 13.82% |
+| SRAM input hold, four sessions | slack >= 0 | +0.081 ns | +0.081 ns | +0.074 ns |
 | Configuration leaves | A0: room for ECO-1; B0: its flops on A0's leaves | pass | pass | pass |
 | Scan shift, 8 chains | pass | pass | pass | pass |
 | Four-state reset, control outputs | no X | pass | pass | pass |
@@ -62,6 +63,7 @@ The releases are listed below.
 | 1.0 | 5f51c59 (A0), 1d07100 (B0) | A0 and B0 GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode; not signed off |
 | 1.1 | 2674c96 (A0 and B0, one `make signoff`) | The same views of both steppings; not signed off (setup of both, idle power of both) |
 | 1.2 | 64e44d3 (A0 by `make signoff`, B0 by `make b0-signoff` in the same checkout) | The same views of both steppings; not signed off (setup of both) |
+| 1.3 | a23f498 (A0 by `make signoff`, B0 by `make b0-signoff` in the same checkout) | The same views of both steppings; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
 
 ## Building and testing
 
@@ -107,16 +109,12 @@ link to a cache folder.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
-- A0 setup: -0.085 ns at 9 endpoints (release 1.2), through lane 1's palette
-  trial into `u_lane1.u_palette.low_colour`. Delay-only buffers that the repair
-  rounds string on short nets lie on the worst paths; removing them on the
-  routed database failed twice in trial t18 (DRT-1010 after extraction in a
-  read-back session, GRT-0703 inside the rounds), so the later rounds now only
-  size. An ECO stage that times the read-back database without extracting in
-  its own session is not tried yet.
-- B0 setup: -1.323 ns at 44 endpoints. ECO-1 puts the bias subtraction in the
-  same cycle as the selector's comparators (about 2.9 ns added), which sizing
-  within the 300-cell allowance cannot recover. Moving the subtraction ahead
-  of the palette error register would change the write-to-use boundary of the
-  specification and is not done.
-- `signoff run --release` was not run, since items are pending.
+- B0 setup: -1.370 ns at 31 endpoints (release 1.3). ECO-1 puts the bias
+  subtraction in the same cycle as the selector's comparators (about 2.9 ns
+  added), which sizing within the 300-cell allowance cannot recover. Moving
+  the subtraction ahead of the palette error register would change the
+  write-to-use boundary of the specification and is not done.
+- `signoff run --release` was run for A0 only (SIGNOFF PASS); B0 has a
+  pending item.
+- A0's setup margin is small (+0.008 ns); the closing stage stops at zero
+  slack (`runs/r19_closing.rst`).
