@@ -52,4 +52,7 @@ Files
 figures cut from the logs), ``a0_worst_setup.txt`` and ``b0_worst_setup.txt``
 (sign-off's worst clk-group path, func, slow corner), ``a0_check_clock.rpt``,
 ``a0_idle_power.rpt``, ``a0_5_3_close.rpt`` (the closing stage's table),
-``b0_eco.rpt``.
+``a0_worst_hold.txt`` (sign-off's worst hold path, func, fast corner, into an
+SRAM data pin), ``a0_grt_congestion.txt`` (the global router's last
+congestion report: no overflow on any layer), ``a0_drc_routing.txt``
+(sign-off's DRC and routing items), ``b0_eco.rpt``.
