@@ -99,18 +99,16 @@ $(KEYS)/5_cts: $(BUILD)/4_place.odb flow/cts.tcl $(STAGE_FILES) FORCE
 $(KEYS)/5_1_grt: $(BUILD)/5_cts.odb flow/route_global.tcl $(STAGE_FILES) FORCE
 	$(call content_key,)
 # An ECO build (ECO_START set, mk/eco.mk) makes its routed database from the
-# start database instead. Stepping A0 gets a closing ECO on its routed
-# database (5_3_close); an ECO build keeps its own repair within the ECO's
-# allowance.
+# start database instead. Both get a closing ECO on the routed database
+# (5_3_close); in an ECO build it keeps to the ECO's allowance, counted
+# against the start database.
 ifndef ECO_START
 $(KEYS)/5_2_route: $(BUILD)/5_1_grt.odb flow/route_detail.tcl $(STAGE_FILES) FORCE
 	$(call content_key,)
-$(KEYS)/5_3_close: $(BUILD)/5_2_route.odb flow/route_close.tcl flow/extract.tcl $(STAGE_FILES) FORCE
-	$(call content_key,)
-ROUTED_STAGE = 5_3_close
-else
-ROUTED_STAGE = 5_2_route
 endif
+$(KEYS)/5_3_close: $(BUILD)/5_2_route.odb flow/route_close.tcl flow/extract.tcl $(STAGE_FILES) FORCE
+	$(call content_key,$(ECO_START))
+ROUTED_STAGE = 5_3_close
 $(KEYS)/6_final: $(BUILD)/$(ROUTED_STAGE).odb flow/finish.tcl $(STAGE_FILES) FORCE
 	$(call content_key,$(ROUTED_STAGE))
 $(KEYS)/6_final_gds: $(BUILD)/6_final.def flow/gds.py FORCE
@@ -134,10 +132,10 @@ $(BUILD)/5_1_grt.odb: $(KEYS)/5_1_grt
 ifndef ECO_START
 $(BUILD)/5_2_route.odb: $(KEYS)/5_2_route
 	$(call run_stage,$(OPENROAD) flow/route_detail.tcl,5_2_route)
+endif
 
 $(BUILD)/5_3_close.odb: $(KEYS)/5_3_close
-	$(call run_stage,$(OPENROAD) flow/route_close.tcl,5_3_close)
-endif
+	$(call run_stage,env ECO_START=$(ECO_START) $(OPENROAD) flow/route_close.tcl,5_3_close)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(KEYS)/6_final
 	$(call run_stage,env ROUTED_STAGE=$(ROUTED_STAGE) $(OPENROAD) flow/finish.tcl,6_final)

@@ -567,20 +567,23 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 report_timing_summary eco_before_repair
 
-# PALETTE_BIAS stands beside the selector and each unit beside its lane's
-# palette error, so every bias bit gets one repeater in front of each unit.
-foreach lane {0 1} {
-    foreach net $bias_nets {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[string match eco_lane${lane}_* [[$iterm getInst] getName]]} {
-                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            }
+# Each PALETTE_BIAS bit gets one repeater beside its flop, which drives the
+# units of both lanes. In release 1.3's B0 (one repeater in front of each
+# unit), the flop drove both long wires itself: 126 fF and 0.69 ns from clock
+# to Q on the worst path, with 0.28 ns more in the repeater, and the closing
+# trial t24 took two of those repeaters out as delay-only. One repeater a bit
+# also leaves eight cells of the allowance to the closing stage.
+foreach net $bias_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[string match eco_lane* [[$iterm getInst] getName]]} {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         }
-        lassign $unit_place($lane) x y
-        insert_buffer -buffer_cell $eco_bias_cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -load_pins $loads -buffer_name eco_bias_lane$lane -net_name eco_bias_lane$lane
     }
+    set flop [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
+    lassign [$flop getLocation] x y
+    insert_buffer -buffer_cell $eco_bias_repeater_cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -load_pins $loads -buffer_name eco_bias -net_name eco_bias
 }
 # A new cell that drives more than eight loads has them split among
 # repeaters of at most eight, by position.

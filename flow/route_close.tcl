@@ -1,5 +1,5 @@
 # ============================================================================
-# route_close.tcl  Closing ECO on the routed database of stepping A0
+# route_close.tcl  Closing ECO on the routed database of either stepping
 # ============================================================================
 # Release 1.2 signed off A0 at -0.085 ns on 9 endpoints after four repair
 # rounds inside detailed routing. Its worst paths (runs/rel12, worst setup
@@ -28,6 +28,35 @@ foreach corner {slow fast} {
     set spef $build/5_2_route_$corner.spef
     if {![file exists $spef]} { error "no $spef from the routing stage" }
     read_spef -corner $corner $spef
+}
+
+# ---- ECO allowance ----------------------------------------------------------------
+# In an ECO build (ECO_START set) the stage works on the ECO's routed database
+# and keeps the stepping's allowance: a round is kept only while the cells
+# added to or moved from the ECO's start database number at most
+# eco_cell_limit. The count takes every instance that the start database
+# lacks and every one whose place differs; a removed cell is not counted.
+set eco_start_places {}
+if {[info exists ::env(ECO_START)] && $::env(ECO_START) ne ""} {
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $::env(ECO_START)
+    set eco_start_places [dict create]
+    foreach inst [[[$start_db getChip] getBlock] getInsts] {
+        dict set eco_start_places [$inst getName] [$inst getLocation]
+    }
+    puts "closing: ECO allowance of $eco_cell_limit cells against $::env(ECO_START)"
+}
+
+proc eco_disturbance {} {
+    if {![llength $::eco_start_places]} { return 0 }
+    set count 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::eco_start_places $name] || [dict get $::eco_start_places $name] ne [$inst getLocation]} {
+            incr count
+        }
+    }
+    return $count
 }
 
 # A buffer on a failing setup path counts as a delay-only buffer when it
@@ -260,24 +289,31 @@ proc close_round {round} {
 
 lassign [round_figures 5_3_close_round0] setup hold
 set start_hold $hold
-set rows [list [list 0 $setup $hold 0 0 0 0 0]]
+set disturbance [eco_disturbance]
+if {$disturbance > $eco_cell_limit} { error "closing: the ECO's own database has $disturbance cells added or moved, over $eco_cell_limit" }
+set rows [list [list 0 $setup $hold 0 0 0 0 0 $disturbance]]
 set best [list 0 $setup]
 puts [format "closing round 0: setup %.3f ns, hold %.3f ns" $setup $hold]
 for {set round 1} {$setup < 0 && $round <= $close_rounds} {incr round} {
     set counts [close_round $round]
+    set disturbance [eco_disturbance]
     save_stage 5_3_close_round$round
     extract_round 5_3_close_round$round
     lassign [round_figures 5_3_close_round$round] setup hold
-    puts [format "closing round %d: setup %.3f ns, hold %.3f ns (extracted)" $round $setup $hold]
-    lappend rows [list $round $setup $hold {*}$counts]
-    if {$setup > [lindex $best 1] && $hold >= min($start_hold, $hold_margin)} { set best [list $round $setup] }
+    puts [format "closing round %d: setup %.3f ns, hold %.3f ns (extracted), %d ECO cells" $round $setup $hold $disturbance]
+    lappend rows [list $round $setup $hold {*}$counts $disturbance]
+    if {$setup > [lindex $best 1] && $hold >= min($start_hold, $hold_margin) && $disturbance <= $eco_cell_limit} {
+        set best [list $round $setup]
+    }
 }
 
 # ---- Kept round -------------------------------------------------------------------
+# The last column counts the ECO's added and moved cells (0 outside an ECO
+# build).
 set kept [lindex $best 0]
 set handle [open $reports/5_3_close.rpt w]
-puts $handle [format "%-6s %10s %10s %8s %10s %8s %8s %8s" round "setup ns" "hold ns" removed repeaters changed rerouted antenna]
-foreach row $rows { puts $handle [format "%-6d %10.3f %10.3f %8d %10d %8d %8d %8d" {*}$row] }
+puts $handle [format "%-6s %10s %10s %8s %10s %8s %8s %8s %8s" round "setup ns" "hold ns" removed repeaters changed rerouted antenna "eco"]
+foreach row $rows { puts $handle [format "%-6d %10.3f %10.3f %8d %10d %8d %8d %8d %8d" {*}$row] }
 puts $handle "kept round $kept"
 close $handle
 puts [exec cat $reports/5_3_close.rpt]

@@ -92,3 +92,5 @@ set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ---- ECO ----------------------------------------------------------------------
 set eco_cell_limit    300
 set eco_bias_cell     sg13g2_buf_8
+# One repeater for each PALETTE_BIAS bit, beside its flop, drives both lanes.
+set eco_bias_repeater_cell sg13g2_buf_16
