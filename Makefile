@@ -160,13 +160,17 @@ $(BUILD)/views/fmc_enc_%.lib: $(KEYS)/views_%
 
 $(BUILD)/views/fmc_enc.lef: $(BUILD)/views/fmc_enc_slow.lib
 
-$(KEYS)/views_shift_sdc: $(BUILD)/6_final.odb flow/views.tcl $(STAGE_FILES) FORCE
-	$(call content_key,shift)
+# Each mode's SDC is written in a session of its own, with the outside driver
+# that the timing models leave out.
+VIEW_MODES = func shift
 
-$(BUILD)/views/fmc_enc_shift.sdc: $(KEYS)/views_shift_sdc
-	$(call run_stage,env VIEW_CORNER=slow VIEW_MODE=shift SDC_FILE=constraints/fmc_enc_shift.sdc $(OPENROAD) flow/views.tcl,views_shift_sdc)
+$(KEYS)/views_%_sdc: $(BUILD)/6_final.odb flow/views.tcl $(STAGE_FILES) FORCE
+	$(call content_key,$*)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/fmc_enc_$(corner).lib) $(BUILD)/views/fmc_enc_shift.sdc $(BUILD)/6_final.gds
+$(BUILD)/views/fmc_enc_%.sdc: $(KEYS)/views_%_sdc
+	$(call run_stage,env VIEW_CORNER=slow VIEW_MODE=$* SDC_FILE=constraints/fmc_enc_$*.sdc $(OPENROAD) flow/views.tcl,views_$*_sdc)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/fmc_enc_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(BUILD)/views/fmc_enc_$(mode).sdc) $(BUILD)/6_final.gds
 	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/views/
 
 # The whole flow from a clean checkout into build/fmc_enc, then the sign-off

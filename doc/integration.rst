@@ -230,7 +230,7 @@ File                   Content and source                                  Corne
 ``fmc_enc_slow.spef``  Extracted parasitics, wire capacitance x 1.12       slow
 ``fmc_enc_typ.spef``   Extracted parasitics, wire capacitance x 1.00       typ
 ``fmc_enc_fast.spef``  Extracted parasitics, wire capacitance x 0.88       fast
-``fmc_enc_func.sdc``   Functional constraints as the timer holds them,     Written in the slow session
+``fmc_enc_func.sdc``   Functional constraints as the timer holds them,     Own session, slow libraries
                        with the reference registers of section 2 named
 ``fmc_enc_shift.sdc``  Shift-mode constraints, resolved in the same way    Own session, slow libraries
 =====================  ==================================================  ==========================
@@ -241,14 +241,17 @@ view. Each session extracts the final database with the kit's rules, writes
 the SPEF, reads it back and writes the timing model from the functional
 constraints with the clock propagated. The capacitance scale of a corner
 stands in the SPEF's ``*C_UNIT`` line, not in its values. The models are
-written with zero drive on the inputs, because a model would otherwise count
-the assumed driver into every input arc. The SDC is written after the model
-and carries that zero drive as well, so the driver to assume is that of
-section 2. The netlist with supply pins, ``6_final_pg.v``, stays in the build
-folder.
+written without the assumed input driver (the ports SDC leaves
+``set_driving_cell`` out when ``::timing_model_view`` is set), because a model
+counts the driver's delay into every arc, the clock port's included. Release
+1.3 and earlier wrote them after ``set_drive 0``, which does not take a
+driving cell off: in a trial on release 1.3's A0 the fast model's clock to
+output read 0.759 ns with the driver and 0.739 ns without, and its hold
+constraints 10 to 12 ps smaller, which would hide hold misses at the top. The
+netlist with supply pins, ``6_final_pg.v``, stays in the build folder.
 
-The shift-mode SDC is written in a session of its own that reads only
-``constraints/fmc_enc_shift.sdc``. The source files in ``constraints/`` source
+Each mode's SDC is written in a session of its own that reads only that
+mode's file in ``constraints/``, with the driver of section 2. The source files in ``constraints/`` source
 ``constraints/fmc_enc_ports.sdc`` and the installed sign-off's ``sdc.tcl`` for
 the mean-arrival reference, so the written files are the ones to hand over.
 

@@ -22,18 +22,19 @@ read_lef $cell_lef
 foreach lef $sram_lefs { read_lef $lef }
 read_db $build/6_final.odb
 
+# ---- Constraints of a mode ----------------------------------------------------
+# A session with VIEW_MODE set only writes that mode's SDC, resolved against
+# the built tree and with the outside driver. A timing model's session reads
+# the SDC without the driver (see the driver's note in the ports SDC).
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-
-# ---- Constraints of another mode --------------------------------------------
-# A mode other than func only has its SDC written, resolved against the
-# built tree, in a session of its own.
-set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
-if {$mode ne "func"} {
-    write_sdc -no_timestamp $views/fmc_enc_$mode.sdc
+if {[info exists ::env(VIEW_MODE)]} {
+    read_sdc $::env(SDC_FILE)
+    write_sdc -no_timestamp $views/fmc_enc_$::env(VIEW_MODE).sdc
     exit
 }
+set ::timing_model_view 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
 
 # ---- Parasitics -------------------------------------------------------------
 # The extraction reaches the timer only through a SPEF. Each corner's copy
@@ -52,13 +53,9 @@ close $handle
 read_spef $views/fmc_enc_$corner.spef
 
 # ---- Timing model -----------------------------------------------------------
-# The model is written without the outside driver, which the timing model
-# would otherwise count into every input arc.
-set_drive 0 [all_inputs]
 write_timing_model -library_name fmc_enc_$corner $views/fmc_enc_$corner.lib
 
 # ---- Corner-independent views -----------------------------------------------
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/fmc_enc.lef
-    write_sdc -no_timestamp $views/fmc_enc_func.sdc
 }
