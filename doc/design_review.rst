@@ -149,7 +149,8 @@ The findings, their fixes and their cover are listed below.
        on the path (specification, section 11.2).
      - Slack of the path: +1.9 ns through the palette error in the rebuilt A0 at the tree stage; B0 of
        release 1.0 misses setup by 2.081 ns on the bias paths, B0 of release 1.1 by 1.187 ns, B0 of
-       release 1.2 by 1.323 ns, B0 of release 1.3 by 1.370 ns (open, ``signoff/pending``).
+       release 1.2 by 1.323 ns, B0 of release 1.3 by 1.370 ns, B0 of release 1.4, with the closing
+       stage, by 0.616 ns (open, ``signoff/pending``; ``runs/r21_b0_closing.rst``).
    * - E3
      - The plan's leaves, chain lengths (735 and 736), "chain 3 holds every selector flop" and worst path
        come from run r14, whose RTL registered the winner in the selector. The A0 RTL now registers one-hot

@@ -266,8 +266,9 @@ equivalence. The differences are listed below.
 ================  ====================================  ====================================================
 Item              A0                                    B0
 ================  ====================================  ====================================================
-Database          Built from the RTL in                 A0's final database with the ECO, in
-                  ``build/fmc_enc``                     ``build/fmc_enc_b0``
+Database          Built from the RTL in                 A0's final database with the ECO and the closing
+                  ``build/fmc_enc``                     stage within the ECO's allowance, in
+                                                        ``build/fmc_enc_b0``
 Registers         ``FRAME_WIDTH``, ``FRAME_HEIGHT``     Adds ``PALETTE_BIAS`` at index 2
 Selection         Lowest error wins, ties to the        The palette wins when its error exceeds the lowest
                   palette                               by no more than ``PALETTE_BIAS``
@@ -276,8 +277,8 @@ Added logic       None                                  8 ``PALETTE_BIAS`` flops
                                                         leaves (four each), one saturating subtractor per
                                                         lane ahead of the selector's comparators, and the
                                                         index-2 decode beside the input register
-Disturbance       None                                  At most 300 instances added, moved or resized, fill
-                                                        not counted
+Disturbance       None                                  At most 300 instances added or moved, fill not
+                                                        counted
 Scan chains       Eight                                 Eight, with the 8 new flops as one segment in the
                                                         chain that holds ``fmc_config``
 ================  ====================================  ====================================================

@@ -324,3 +324,23 @@ column.
      - clean in both
      - A0 934,953 um2 of cells, 51.69%; B0 259 ECO cells (sign-off count)
      - ``r20_release13``; excerpts in ``rel13/``
+   * - t24
+     - Closing stage (commit 9c8ac9c) on release 1.3's B0 routed database, 6 threads
+     - Closing rounds 1 and 2 (round 3 stopped)
+     - -0.799 (round 1), -0.822 (round 2)
+     - -14.72 (round 1)
+     - +0.079
+     - 0
+     - 0 router markers
+     - 302 cells added or moved against A0, over 300
+     - ``r21_b0_closing``
+   * - t25
+     - Commit 90929e2: B0 with the closing stage within the allowance, one bias repeater a bit beside its flop; ``make b0-signoff`` on release 1.3's A0
+     - B0 GDS, views, sign-off and own checks
+     - -0.616 (30 endpoints; ECO stage alone -1.098)
+     - -9.153
+     - +0.081
+     - 0
+     - clean
+     - 288 ECO cells (sign-off count: 259 added, 29 moved)
+     - ``r21_b0_closing``; excerpts in ``t25/``
