@@ -17,8 +17,8 @@ set_max_fanout 8 [current_design]
 # A block timing model is written without the outside driver (flow/views.tcl
 # sets ::timing_model_view before it reads this file): with it,
 # write_timing_model counts the driver's delay into every arc, and set_drive 0
-# does not take a driving cell off (trial of the fast view on release 1.3's
-# A0: clock to output 0.759 ns with the driver, 0.739 ns without).
+# does not take a driving cell off (fast view of release 1.3's A0: minimum
+# clock insertion 0.759 ns with the driver, 0.739 ns without).
 if {![info exists ::timing_model_view] || !$::timing_model_view} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }

@@ -245,9 +245,13 @@ written without the assumed input driver (the ports SDC leaves
 ``set_driving_cell`` out when ``::timing_model_view`` is set), because a model
 counts the driver's delay into every arc, the clock port's included. Release
 1.3 and earlier wrote them after ``set_drive 0``, which does not take a
-driving cell off: in a trial on release 1.3's A0 the fast model's clock to
-output read 0.759 ns with the driver and 0.739 ns without, and its hold
-constraints 10 to 12 ps smaller, which would hide hold misses at the top. The
+driving cell off. In a trial on release 1.3's A0 the fast model with the
+driver gave a minimum clock insertion of 0.759 ns (0.739 ns without), a
+clock to output at ``m_axis_tlast`` of 1.191 ns (1.171 ns) at the smallest
+load, clock to output up to 20 ps later over its 560 arcs, and input setup
+constraints up to 12.5 ps smaller and hold constraints up to 12.6 ps larger.
+Outputs that change later in the model than in the block would hide hold
+misses at the top. The
 netlist with supply pins, ``6_final_pg.v``, stays in the build folder.
 
 Each mode's SDC is written in a session of its own that reads only that

@@ -79,4 +79,7 @@ SPEF of each corner, the flow's SDC reading, slow corner), the same
    u_lane1.gen_dpcm[1].u_dpcm_trial.sample_error[1]_reg/D       8.711    8.549    0.163 (MET)
 
 Both meet; that release's sign-off passed setup with +0.008 ns at a clock
-gate enable elsewhere (``r20_release13``).
+gate enable elsewhere (``r20_release13``). Release 1.4 (commit 4a3e981)
+rebuilt A0's final database byte for byte equal to release 1.3's, and its
+slow SPEF equal but for the date line (``r22_release14``), so these figures
+stand for it; the report was not run again on its files.

@@ -344,3 +344,13 @@ column.
      - clean
      - 288 ECO cells (sign-off count: 259 added, 29 moved)
      - ``r21_b0_closing``; excerpts in ``t25/``
+   * - rel14
+     - Release run: commit 4a3e981 from a clean checkout; ``make signoff`` for A0 (8 threads, own checks by hand with its command), ``make b0-signoff`` in the same checkout for B0 (8 threads), ``signoff run --release`` for A0
+     - A0 and B0 GDS, views, sign-off and own checks
+     - A0 +0.008 (SIGNOFF PASS); B0 -0.616 (30 endpoints)
+     - A0 0; B0 -9.153
+     - +0.081
+     - 0
+     - clean in both
+     - A0 934,953 um2 of cells, 51.69%; B0 288 ECO cells (sign-off count)
+     - ``r22_release14``; excerpts in ``rel14/``

@@ -8,46 +8,51 @@ block in IHP SG13G2 with eight kit SRAMs: four 256x48 line buffers and four
 256x64 staging memories. Stepping A0 is built from the RTL; stepping B0 adds
 ECO-1 (palette preference) on the routed A0 database.
 
-![Routed block, stepping A0, release 1.3](runs/rel13/fmc_enc_routed.png)
+![Routed block, stepping A0, release 1.4](runs/rel14/fmc_enc_routed.png)
 
-Stepping **A0 is signed off**; stepping **B0 is not**. Release 1.3 is commit
-a23f498 from one clean checkout: `make signoff` built A0, signed it off and
-ran the own checks, and `make b0-signoff` in the same checkout made B0 by
-ECO-1 on that A0 database and signed it off (started once A0's views existed,
-beside A0's DRC; `runs/r20_release13.rst`). A0 gave SIGNOFF PASS with 30
-checks passed, and `signoff run --release` on the same database SIGNOFF PASS
-with 31; every own check passes (setup +0.008 ns, hold +0.081 ns, idle power
-13.82% against 15%). A0's setup closed by a closing ECO on the routed
-database (stage 5_3_close, `runs/r19_closing.rst`). B0 gave SIGNOFF OPEN with
-30 checks passed: setup misses by -1.370 ns at 31 endpoints, listed in
-`signoff/pending` with its cause; its own checks all pass.
+Stepping **A0 is signed off**; stepping **B0 is not**. Release 1.4 is commit
+4a3e981 from one clean checkout: `make signoff` built A0 and signed it off,
+A0's own checks ran with its command once it had been stopped short of B0,
+and `make b0-signoff` in the same checkout made B0 by ECO-1 on that A0
+database and signed it off (started once A0's views existed;
+`runs/r22_release14.rst`). A0 gave SIGNOFF PASS with 30 checks passed, and
+`signoff run --release` on the same database SIGNOFF PASS with 31; every own
+check passes (setup +0.008 ns, hold +0.081 ns, idle power 13.82% against
+15%). A0's setup closed by a closing ECO on the routed database (stage
+5_3_close, `runs/r19_closing.rst`); release 1.4 rebuilt the same A0 database
+as release 1.3 and writes its timing models without the input driver
+(`doc/integration.rst`, section 6). B0 gave SIGNOFF OPEN with 30 checks
+passed: setup misses by -0.616 ns at 30 endpoints (release 1.3: -1.370 ns),
+listed in `signoff/pending` with its cause; its own checks all pass. B0 now
+runs the closing stage too, within the ECO's allowance of 300 cells
+(`runs/r21_b0_closing.rst`).
 
 ## Targets and results
 
 The sign-off figures come from `signoff run` on each database, the others from
-the project's own checks (`mk/`). Both steppings are release 1.3 (commit
-a23f498, one clean checkout); the release 1.2 column is kept for comparison.
-`runs/signoff.csv` holds release 1.3's recorded figures.
+the project's own checks (`mk/`). Both steppings are release 1.4 (commit
+4a3e981, one clean checkout); B0 of release 1.3 is kept for comparison.
+`runs/signoff.csv` holds release 1.4's recorded figures.
 
-| Target | Limit | A0, release 1.3 | B0, release 1.3 | A0, release 1.2 |
+| Target | Limit | A0, release 1.4 | B0, release 1.4 | B0, release 1.3 |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | pass (+0.008 ns) | -1.370 ns, 31 endpoints | -0.085 ns, 9 endpoints |
-| Hold, every mode and corner | slack >= 0 | pass (+0.081 ns) | pass (+0.081 ns) | pass (+0.074 ns) |
+| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | pass (+0.008 ns) | -0.616 ns, 30 endpoints | -1.370 ns, 31 endpoints |
+| Hold, every mode and corner | slack >= 0 | pass (+0.081 ns) | pass (+0.081 ns) | pass (+0.081 ns) |
 | Slew, capacitance, fanout, port buffers | Liberty limits | pass | pass | pass |
 | DRC, LVS, antennas, routing | clean | pass | pass | pass |
-| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 259 cells (sign-off count) | - |
+| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 288 cells (sign-off count) | pass; 259 cells |
 | Throughput | 8 cycles a block | 8 | 8 | 8 |
 | Latency, last beat to staging write | 12 cycles | 11 | 11 | 11 |
-| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.328 / 0.478 ns | 2.335 / 0.479 ns | 2.331 / 0.478 ns |
-| Utilization ((cells + SRAMs) / core) | 52% | 51.69% | 51.80% | 51.68% |
-| Idle power | 15% of workload | 13.82% | 13.80% | 13.82% |
-| SRAM input hold, four sessions | slack >= 0 | +0.081 ns | +0.081 ns | +0.074 ns |
+| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.328 / 0.478 ns | 2.337 / 0.478 ns | 2.335 / 0.479 ns |
+| Utilization ((cells + SRAMs) / core) | 52% | 51.69% | 51.81% | 51.80% |
+| Idle power | 15% of workload | 13.82% | 13.80% | 13.80% |
+| SRAM input hold, four sessions | slack >= 0 | +0.081 ns | +0.081 ns | +0.081 ns |
 | Configuration leaves | A0: room for ECO-1; B0: its flops on A0's leaves | pass | pass | pass |
 | Scan shift, 8 chains | pass | pass | pass | pass |
 | Four-state reset, control outputs | no X | pass | pass | pass |
 | Bench, coverage, mutants, gate-level simulation, equivalence | pass | pass | pass | pass |
 | Static IR drop, power grid | 3% a rail | pass | pass | pass |
-| SRAM places and supply wires kept (own check) | unchanged | - | pass | - |
+| SRAM places and supply wires kept (own check) | unchanged | - | pass | pass |
 
 The requirements estimate about 31,000 instances. The design synthesizes to
 40,937 cells at `DPCM_STEPS` = 2 and about 6,700 more for each further step, so
@@ -64,6 +69,7 @@ The releases are listed below.
 | 1.1 | 2674c96 (A0 and B0, one `make signoff`) | The same views of both steppings; not signed off (setup of both, idle power of both) |
 | 1.2 | 64e44d3 (A0 by `make signoff`, B0 by `make b0-signoff` in the same checkout) | The same views of both steppings; not signed off (setup of both) |
 | 1.3 | a23f498 (A0 by `make signoff`, B0 by `make b0-signoff` in the same checkout) | The same views of both steppings; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
+| 1.4 | 4a3e981 (A0 by `make signoff`, B0 by `make b0-signoff` in the same checkout) | The same views of both steppings, timing models without the input driver; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
 
 ## Building and testing
 
@@ -77,13 +83,13 @@ The project needs the installed `signoff` command (the sign-off), Yosys with
 | `make place` | Synthesis, floorplan, power grid, global and detailed placement into `build/fmc_enc` |
 | `make check-floorplan` | The floorplan and scan rules on the placed database |
 | `make check-floorplan-selftest` | Each floorplan rule on its bad input in `tests/cases/floorplan` |
-| `make gds` | Clock tree, global and detailed routing with up to four repair rounds on the extracted wires (sizing only from the third), for A0 up to three closing rounds on the routed database (each extracted in a session of its own), fill and GDS |
+| `make gds` | Clock tree, global and detailed routing with up to four repair rounds on the extracted wires (sizing only from the third), up to three closing rounds on the routed database (each extracted in a session of its own), fill and GDS |
 | `make views` | Hand-off views in `build/fmc_enc/views`: GDS, netlist, LEF, SPEF and a timing model for each corner, SDC for each mode |
 | `make signoff` | A0 from a clean build folder, `signoff run --record` and the own checks, then B0 by `make b0-signoff` |
 | `make check-clock`, `check-sram-hold`, `check-config-leaves` | Own timing checks on the final database (`mk/own_timing.mk`) |
 | `make check-scan-shift`, `check-idle-power`, `check-four-state` | Own simulations: scan shift through all chains, idle power, four-state reset (`mk/`) |
 | `make b0-src`, `b0-function` | Stepping B0's sources: A0's RTL, bench and model with the patches in `eco/` applied to a copy, and its function checks |
-| `make b0-gds`, `b0-signoff` | ECO-1 on A0's final database into `build/fmc_enc_b0` (`mk/eco.mk`), its views, sign-off and own checks |
+| `make b0-gds`, `b0-signoff` | ECO-1 on A0's final database into `build/fmc_enc_b0` (`mk/eco.mk`), the closing rounds within the ECO's allowance, its views, sign-off and own checks |
 | `make check-eco-frozen` | SRAM places and every supply wire and via of B0 against A0's database |
 | `make size` | Synthesized cells by unit and by `DPCM_STEPS` (run s1) |
 
@@ -109,12 +115,19 @@ link to a cache folder.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
-- B0 setup: -1.370 ns at 31 endpoints (release 1.3). ECO-1 puts the bias
-  subtraction in the same cycle as the selector's comparators (about 2.9 ns
-  added), which sizing within the 300-cell allowance cannot recover. Moving
-  the subtraction ahead of the palette error register would change the
-  write-to-use boundary of the specification and is not done.
+- B0 setup: -0.616 ns at 30 endpoints (release 1.4). ECO-1 puts the bias
+  subtraction in the same cycle as the selector's comparators, on a path on
+  which A0 leaves +1.94 ns, and the unit takes 2.3 ns in place. Moving the
+  subtraction ahead of the palette error register keeps the specified write
+  boundary but meets only +0.66 ns there, and a winner override after the
+  selector takes 461 cells; neither is done (`runs/r21_b0_closing.rst`). The
+  closing stage uses 288 of the 300 cells allowed.
 - `signoff run --release` was run for A0 only (SIGNOFF PASS); B0 has a
   pending item.
 - A0's setup margin is small (+0.008 ns); the closing stage stops at zero
   slack (`runs/r19_closing.rst`).
+- The timing models of release 1.3 and earlier count the assumed input
+  driver into their arcs (about 20 ps of clock to output at the fast
+  corner), so release 1.4's views replace them. The views have been compared
+  with and without the driver only; no chip-level timing has been run with
+  them.
