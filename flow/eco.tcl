@@ -156,6 +156,62 @@ foreach pin [concat $eco_pins $eco_register_pins] {
     connect_pin $inst_name $pin_name [lrange $pin 2 end]
 }
 
+# Each register's hold multiplexer comes out of synthesis as three cells
+# (an inverter of the value bit, a nand2 of the hold select and Q, and an
+# o21ai that drives D). It is replaced here by one mux2, X = S ? A1 : A0,
+# with S the hold select, A1 the register's Q and A0 the value bit, which
+# frees two cells of the allowance a bit. The equivalence check of the
+# sign-off compares the result with the patched RTL. A cone of another form
+# stops the stage.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+proc hold_form_error {flop why} {
+    error "eco: hold multiplexer of [$flop getName] not in the expected form ($why)"
+}
+set hold_muxes 0
+foreach flop $new_flops {
+    set d_net [[$flop findITerm D] getNet]
+    set q_net [[$flop findITerm Q] getNet]
+    if {$d_net eq "NULL" || $q_net eq "NULL"} { hold_form_error $flop "D or Q unconnected" }
+    set o21ai [driver_of $d_net]
+    if {$o21ai eq "NULL" || [[[$o21ai getInst] getMaster] getName] ne "sg13g2_o21ai_1"} { hold_form_error $flop "D not driven by an o21ai" }
+    set o21ai [$o21ai getInst]
+    set select_net [[$o21ai findITerm A2] getNet]
+    set nand [driver_of [[$o21ai findITerm B1] getNet]]
+    set inverter [driver_of [[$o21ai findITerm A1] getNet]]
+    if {$nand eq "NULL" || [[[$nand getInst] getMaster] getName] ne "sg13g2_nand2_1"} { hold_form_error $flop "B1 not driven by a nand2" }
+    if {$inverter eq "NULL" || ![string match sg13g2_inv_* [[[$inverter getInst] getMaster] getName]]} { hold_form_error $flop "A1 not driven by an inverter" }
+    set nand [$nand getInst]
+    set inverter [$inverter getInst]
+    set nand_inputs [lsort [list [[[$nand findITerm A] getNet] getName] [[[$nand findITerm B] getNet] getName]]]
+    if {$nand_inputs ne [lsort [list [$select_net getName] [$q_net getName]]]} { hold_form_error $flop "nand2 inputs are not the select and Q" }
+    if {[llength [$d_net getITerms]] != 2 || [llength [[[$nand findITerm Y] getNet] getITerms]] != 2} {
+        hold_form_error $flop "o21ai or nand2 drives more than one load"
+    }
+    set value_net [[$inverter findITerm A] getNet]
+    set inverter_net [[$inverter findITerm Y] getNet]
+    set b1_net [[$o21ai findITerm B1] getNet]
+    odb::dbInst_destroy $o21ai
+    odb::dbInst_destroy $nand
+    odb::dbNet_destroy $b1_net
+    if {[string match eco__* [$inverter getName]] && [llength [$inverter_net getITerms]] == 1} {
+        odb::dbInst_destroy $inverter
+        odb::dbNet_destroy $inverter_net
+    }
+    incr hold_muxes
+    set mux [create_cell eco_hold_mux_$hold_muxes sg13g2_mux2_1]
+    [$mux findITerm S] connect $select_net
+    [$mux findITerm A1] connect $q_net
+    [$mux findITerm A0] connect $value_net
+    [$mux findITerm X] connect $d_net
+    foreach net [list $select_net $q_net $value_net $d_net] { touch $net }
+}
+puts "eco: $hold_muxes hold multiplexers mapped to one mux2 each"
+
 # ---- Clock, reset and scan enable of the new registers ----------------------
 # The flops join the two configuration leaves nearest the selector that have
 # four free loads, in name order, four on each.
@@ -507,9 +563,19 @@ foreach lane {0 1} {
 set leaf_centre [pin_centre [lmap leaf [lsort -unique $reference] { [$leaf findITerm A] getNet }]]
 
 set new_cells [lmap inst [$block getInsts] { if {[dict exists $start_cells [$inst getName]]} continue; set inst }]
+# A copied inverter (eco_split_*) stands at the palette error register that
+# drives it, beside the adder that it feeds. Release 1.4's B0 left the copies
+# at the configuration leaves with the flops, about 300 um from lane 0's
+# registers, on the registers' Q nets (123 fF and 0.91 ns from clock to Q on
+# trial t27's worst path after the ECO stage).
 foreach inst $new_cells {
     if {[regexp {^eco_lane(\d)_} [$inst getName] -> lane]} {
         $inst setLocation {*}$unit_place($lane)
+    } elseif {[string match eco_split_* [$inst getName]]} {
+        set input [lindex [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0]
+        set register [driver_of [$input getNet]]
+        if {$register eq "NULL"} { error "eco: [$inst getName] has no driver" }
+        $inst setLocation {*}[[$register getInst] getLocation]
     } else {
         $inst setLocation {*}$leaf_centre
     }
@@ -539,6 +605,26 @@ foreach pass {1 2 3 4 5} {
         }
     }
 }
+# A bias register's own hold multiplexer stands beside it. Its cells were
+# pulled toward the input register with the decode in release 1.4's B0, which
+# hung about 200 um of wire on the flop's Q: 84 fF and 0.60 ns from clock to
+# Q on the worst path. The value bit now crosses on the input register's own
+# net, which A0 leaves 2.47 ns or more of setup slack.
+set hold_cells 0
+foreach name $flop_names {
+    set flop [$block findInst $name]
+    lassign [$flop getLocation] x y
+    foreach pin {D Q} {
+        foreach iterm [[[$flop findITerm $pin] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {![string match eco_hold_mux_* [$inst getName]]} continue
+            $inst setLocation $x $y
+            incr hold_cells
+        }
+    }
+}
+puts "eco: [expr {$hold_cells / 2}] hold multiplexers placed beside their flops"
+if {$hold_cells != 2 * [llength $flop_names]} { error "eco: $hold_cells hold multiplexer pins beside [llength $flop_names] bias flops" }
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} {
         set start_status([$inst getName]) [$inst getPlacementStatus]

@@ -21,7 +21,11 @@ read_slang --top $top {*}$::env(UNIT_FILES)
 hierarchy -check -top $top
 synth -top $top -flatten -run :fine
 opt -full
-techmap
+# Han-Carlson carry tree: in a trial synthesis of the unit alone (ABC's load
+# 30 fF; timed with buf_4 drive and 30 fF an output at the slow corner), 98
+# cells and 1.23 ns, against 87 cells and 1.61 ns for Yosys's default carry
+# map.
+techmap -map +/choices/han-carlson.v -map +/techmap.v
 opt -fast
 
 set constraints [file rootname $output].constr
