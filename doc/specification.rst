@@ -751,8 +751,9 @@ The cells that the ECO adds are listed below.
 Unit                  Cells                                                      Count      Place
 ====================  =========================================================  =========  ==============================
 ``fmc_config``        ``PALETTE_BIAS`` flops, sg13g2_sdfrbpq_1                   8          On two leaves, by the selector
-``fmc_config``        Hold multiplexers                                          8          Beside the flops
-``fmc_selector``      Two copies of ``fmc_palette_bias``, one for each lane      2 x 87     Free space around the selector
+``fmc_config``        Hold multiplexers, one sg13g2_mux2_1 each                  8          Beside the flops
+``fmc_selector``      Two copies of ``fmc_palette_bias``, one for each lane      2 x 98     Free space around the selector
+``fmc_lane``          Inverters copied for the palette error's accumulator       12         At their palette error registers
 ``fmc_input``         Decode of index 2 and the zero upper byte                  about 6    Beside the input register
 Any                   Buffers on ``config_bias``, ``scan_en`` and the reset      up to 10   Along the nets
 ====================  =========================================================  =========  ==============================
@@ -762,15 +763,20 @@ The ECO runs in ``build/fmc_enc_b0`` in the steps below.
 1. Make applies the patch to a copy of the RTL, and Yosys synthesizes the copy
    with A0's synthesis script. This netlist is B0's reference for equivalence.
 2. A second Yosys run maps ``fmc_palette_bias`` alone by the steps of A0's
-   synthesis script (section 11.2). The ``PALETTE_BIAS`` flops, their hold multiplexers and
+   synthesis script (section 11.2), with Yosys's Han-Carlson carry tree. The ``PALETTE_BIAS`` flops, their hold multiplexers and
    the decode are copied from the netlist of step 1 as the fan-in cones of the
    new registers, traced back to register outputs that exist in A0.
 3. The ECO script reads A0's final database, removes the fill and inserts the
    cells. One copy of the subtractor goes on each lane's palette-error register
    outputs. The loads of each Q pin that lead to the selector's comparators move
    to the subtractor's output. The error register's own accumulator logic and
-   the ``SCD`` pin of the next flop in the chain stay on Q, and the script stops
-   with an error on a load that leads to both. The new cells are placed in the
+   the ``SCD`` pin of the next flop in the chain stay on Q. Where A0 shares an
+   inverter of an error bit between the accumulator and the comparators, the
+   inverter is copied for the accumulator and placed at its register; the
+   script stops with an error on any other load that leads to both. Each hold
+   multiplexer, which step 1 maps as an inverter, a nand2 and an o21ai, becomes
+   one sg13g2_mux2_1 beside its flop, and the script stops on a cone of
+   another form. The new cells are placed in the
    free space kept around the selector, the decode beside the input register,
    and the placement is legalized with a limited displacement.
 4. The flops' clock pins join the two leaves, their resets the reset net and
@@ -792,7 +798,8 @@ fill. A resized cell that keeps its place is not counted. Up to release 1.3
 this section counted resized cells as well, which the ECO then never did. B0
 of release 1.4 has 48 resized cells, 29 of them moved, so under that earlier
 count it would stand at 307 by the sign-off's figures. The new cells of the table number
-196, or 206 with all ten buffers, which leaves about 94 for legalization and
+230, or 240 with all ten buffers (release 1.4's ECO had 2 x 87 unit cells
+and 24 cells of hold multiplexers), which leaves about 60 for legalization and
 repair. The script stops with an error when the count passes 300 instead of
 writing the database. The items that the ECO must
 not change, and the check that holds each, are listed below.

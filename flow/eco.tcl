@@ -159,9 +159,9 @@ foreach pin [concat $eco_pins $eco_register_pins] {
 # Each register's hold multiplexer comes out of synthesis as three cells
 # (an inverter of the value bit, a nand2 of the hold select and Q, and an
 # o21ai that drives D). It is replaced here by one mux2, X = S ? A1 : A0,
-# with S the hold select, A1 the register's Q and A0 the value bit, which
-# frees two cells of the allowance a bit. The equivalence check of the
-# sign-off compares the result with the patched RTL. A cone of another form
+# with S the hold select, A1 the register's Q and A0 a buffer of the value
+# bit, which frees one cell of the allowance a bit. The equivalence check of
+# the sign-off compares the result with the patched RTL. A cone of another form
 # stops the stage.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -173,6 +173,8 @@ proc hold_form_error {flop why} {
     error "eco: hold multiplexer of [$flop getName] not in the expected form ($why)"
 }
 set hold_muxes 0
+set hold_value_place [dict create]
+set eco_hold_value_cell sg13g2_buf_2
 foreach flop $new_flops {
     set d_net [[$flop findITerm D] getNet]
     set q_net [[$flop findITerm Q] getNet]
@@ -203,14 +205,25 @@ foreach flop $new_flops {
         odb::dbNet_destroy $inverter_net
     }
     incr hold_muxes
+    # The value bit reaches the multiplexer through a buf_2 beside the
+    # register that drives it. Taken from the register's own net, the wire
+    # to the multiplexer put u_input.input_data[6]_reg's Q at 308.2 fF in
+    # the sign-off of commit e207724's B0, over the limit of 300 fF.
+    set value_driver [driver_of $value_net]
+    if {$value_driver eq "NULL"} { hold_form_error $flop "value bit without a driver" }
+    set value_buffer [create_cell eco_hold_value_$hold_muxes $eco_hold_value_cell]
+    set value_copy [odb::dbNet_create $block eco_hold_value_net_$hold_muxes]
+    [$value_buffer findITerm A] connect $value_net
+    [$value_buffer findITerm X] connect $value_copy
+    dict set hold_value_place [$value_buffer getName] [[$value_driver getInst] getLocation]
     set mux [create_cell eco_hold_mux_$hold_muxes sg13g2_mux2_1]
     [$mux findITerm S] connect $select_net
     [$mux findITerm A1] connect $q_net
-    [$mux findITerm A0] connect $value_net
+    [$mux findITerm A0] connect $value_copy
     [$mux findITerm X] connect $d_net
-    foreach net [list $select_net $q_net $value_net $d_net] { touch $net }
+    foreach net [list $select_net $q_net $value_net $value_copy $d_net] { touch $net }
 }
-puts "eco: $hold_muxes hold multiplexers mapped to one mux2 each"
+puts "eco: $hold_muxes hold multiplexers mapped to one mux2 each, each value bit through a buffer"
 
 # ---- Clock, reset and scan enable of the new registers ----------------------
 # The flops join the two configuration leaves nearest the selector that have
@@ -571,6 +584,8 @@ set new_cells [lmap inst [$block getInsts] { if {[dict exists $start_cells [$ins
 foreach inst $new_cells {
     if {[regexp {^eco_lane(\d)_} [$inst getName] -> lane]} {
         $inst setLocation {*}$unit_place($lane)
+    } elseif {[dict exists $hold_value_place [$inst getName]]} {
+        $inst setLocation {*}[dict get $hold_value_place [$inst getName]]
     } elseif {[string match eco_split_* [$inst getName]]} {
         set input [lindex [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0]
         set register [driver_of [$input getNet]]
@@ -608,8 +623,8 @@ foreach pass {1 2 3 4 5} {
 # A bias register's own hold multiplexer stands beside it. Its cells were
 # pulled toward the input register with the decode in release 1.4's B0, which
 # hung about 200 um of wire on the flop's Q: 84 fF and 0.60 ns from clock to
-# Q on the worst path. The value bit now crosses on the input register's own
-# net, which A0 leaves 2.47 ns or more of setup slack.
+# Q on the worst path. The value bit now crosses from its buffer beside the
+# input register.
 set hold_cells 0
 foreach name $flop_names {
     set flop [$block findInst $name]
