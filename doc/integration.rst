@@ -280,7 +280,8 @@ Added logic       None                                  8 ``PALETTE_BIAS`` flops
                                                         ``fmc_config``, on two existing configuration clock
                                                         leaves (four each), one saturating subtractor per
                                                         lane ahead of the selector's comparators, and the
-                                                        index-2 decode beside the input register
+                                                        index-2 decode and a buffer for each value bit
+                                                        beside the input register
 Disturbance       None                                  At most 300 instances added or moved, fill not
                                                         counted
 Scan chains       Eight                                 Eight, with the 8 new flops as one segment in the

@@ -752,6 +752,7 @@ Unit                  Cells                                                     
 ====================  =========================================================  =========  ==============================
 ``fmc_config``        ``PALETTE_BIAS`` flops, sg13g2_sdfrbpq_1                   8          On two leaves, by the selector
 ``fmc_config``        Hold multiplexers, one sg13g2_mux2_1 each                  8          Beside the flops
+``fmc_input``         A buf_2 for each multiplexer's value bit                   8          Beside the input register
 ``fmc_selector``      Two copies of ``fmc_palette_bias``, one for each lane      2 x 98     Free space around the selector
 ``fmc_lane``          Inverters copied for the palette error's accumulator       12         At their palette error registers
 ``fmc_input``         Decode of index 2 and the zero upper byte                  about 6    Beside the input register
@@ -775,8 +776,10 @@ The ECO runs in ``build/fmc_enc_b0`` in the steps below.
    inverter is copied for the accumulator and placed at its register; the
    script stops with an error on any other load that leads to both. Each hold
    multiplexer, which step 1 maps as an inverter, a nand2 and an o21ai, becomes
-   one sg13g2_mux2_1 beside its flop, and the script stops on a cone of
-   another form. The new cells are placed in the
+   one sg13g2_mux2_1 beside its flop, fed with its value bit by a buf_2
+   beside the input register (without it, the wire put one input register's
+   Q over its 300 fF limit), and the script stops on a cone of another
+   form. The new cells are placed in the
    free space kept around the selector, the decode beside the input register,
    and the placement is legalized with a limited displacement.
 4. The flops' clock pins join the two leaves, their resets the reset net and
@@ -798,8 +801,8 @@ fill. A resized cell that keeps its place is not counted. Up to release 1.3
 this section counted resized cells as well, which the ECO then never did. B0
 of release 1.4 has 48 resized cells, 29 of them moved, so under that earlier
 count it would stand at 307 by the sign-off's figures. The new cells of the table number
-230, or 240 with all ten buffers (release 1.4's ECO had 2 x 87 unit cells
-and 24 cells of hold multiplexers), which leaves about 60 for legalization and
+238, or 248 with all ten buffers (release 1.4's ECO had 2 x 87 unit cells
+and 24 cells of hold multiplexers), which leaves about 52 for legalization and
 repair. The script stops with an error when the count passes 300 instead of
 writing the database. The items that the ECO must
 not change, and the check that holds each, are listed below.

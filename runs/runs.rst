@@ -354,3 +354,73 @@ column.
      - clean in both
      - A0 934,953 um2 of cells, 51.69%; B0 288 ECO cells (sign-off count)
      - ``r22_release14``; excerpts in ``rel14/``
+   * - t26
+     - B0: hold multiplexer cells beside their flops, Han-Carlson unit; ``make b0-gds`` on release 1.4's A0, 4 threads
+     - ECO stage (stopped after it)
+     - -0.890
+     - -16.35
+     - +0.081
+     - 0
+     - -
+     - 290 ECO cells
+     - ``r23_b0_eco_rework``
+   * - t27
+     - t26 with each hold multiplexer as one mux2
+     - Closing stage, GDS
+     - -0.173 (ECO stage -0.773)
+     - -0.536
+     - +0.081
+     - 0
+     - -
+     - 291 ECO cells (stage count)
+     - ``r23_b0_eco_rework``
+   * - t28
+     - t27 with the copied inverters at their registers (commit e207724)
+     - Closing stage, GDS, views
+     - -0.141 (ECO stage -0.665)
+     - -0.399
+     - +0.081
+     - 0
+     - -
+     - 289 ECO cells (stage count)
+     - ``r23_b0_eco_rework``; excerpts in ``t28/``
+   * - t29
+     - One bias unit after the lane multiplexer (``t29/eco_after_mux.patch``, less two parts)
+     - Closing round 2 (stopped)
+     - -0.443 (round 2; ECO stage -1.584)
+     - -
+     - +0.081
+     - 0
+     - -
+     - 208 ECO cells (stage count)
+     - ``r23_b0_eco_rework``; excerpts in ``t29/``
+   * - t30
+     - t29 with select repeaters and a unit without nand3b_1
+     - ECO stage failed (STA-1652, a net and an instance of one name)
+     - -0.839 (ECO stage)
+     - -17.72
+     - +0.080
+     - 0
+     - -
+     - 194 ECO cells
+     - ``r23_b0_eco_rework``
+   * - t31
+     - t29 with the unit without nand3b_1 (134 cells)
+     - Closing round 2 (stopped)
+     - -0.383 (round 2; ECO stage -1.477)
+     - -
+     - +0.081
+     - 0
+     - -
+     - 221 ECO cells (stage count)
+     - ``r23_b0_eco_rework``
+   * - rel15
+     - Release run: one clean checkout; ``make signoff`` for A0 at b31f8ea (8 threads, own checks by hand with its command), ``make b0-signoff`` in the same checkout at e207724 and again at 77a2ba9 (8 threads), ``signoff run --release`` for A0
+     - A0 and B0 GDS, views, sign-off and own checks
+     - A0 +0.008 (SIGNOFF PASS); B0 -0.114 (7 endpoints)
+     - A0 0; B0 -0.334
+     - +0.081
+     - 0
+     - clean in both
+     - A0 934,953 um2 of cells, 51.69%; B0 287 ECO cells (sign-off count)
+     - ``r24_release15``; excerpts in ``rel15/``

@@ -8,43 +8,46 @@ block in IHP SG13G2 with eight kit SRAMs: four 256x48 line buffers and four
 256x64 staging memories. Stepping A0 is built from the RTL; stepping B0 adds
 ECO-1 (palette preference) on the routed A0 database.
 
-![Routed block, stepping A0, release 1.4](runs/rel14/fmc_enc_routed.png)
+![Routed block, stepping A0, release 1.5](runs/rel15/fmc_enc_routed.png)
 
-Stepping **A0 is signed off**; stepping **B0 is not**. Release 1.4 is commit
-4a3e981 from one clean checkout: `make signoff` built A0 and signed it off,
-A0's own checks ran with its command once it had been stopped short of B0,
-and `make b0-signoff` in the same checkout made B0 by ECO-1 on that A0
-database and signed it off (started once A0's views existed;
-`runs/r22_release14.rst`). A0 gave SIGNOFF PASS with 30 checks passed, and
-`signoff run --release` on the same database SIGNOFF PASS with 31; every own
-check passes (setup +0.008 ns, hold +0.081 ns, idle power 13.82% against
-15%). A0's setup closed by a closing ECO on the routed database (stage
-5_3_close, `runs/r19_closing.rst`); release 1.4 rebuilt the same A0 database
-as release 1.3 and writes its timing models without the input driver
-(`doc/integration.rst`, section 6). B0 gave SIGNOFF OPEN with 30 checks
-passed: setup misses by -0.616 ns at 30 endpoints (release 1.3: -1.370 ns),
-listed in `signoff/pending` with its cause; its own checks all pass. B0 now
-runs the closing stage too, within the ECO's allowance of 300 cells
-(`runs/r21_b0_closing.rst`).
+Stepping **A0 is signed off**; stepping **B0 is not**. Release 1.5 is commit
+77a2ba9 (`runs/r24_release15.rst`): one clean checkout built A0 at commit
+b31f8ea with `make signoff` and signed it off, A0's own checks ran with its
+command once it had been stopped short of B0, and the checkout was then
+moved forward to 77a2ba9, whose changes touch no input of an A0 stage, for
+`make b0-signoff`, which made B0 by ECO-1 on that A0 database and signed it
+off. A0 gave SIGNOFF PASS with 30 checks passed, and `signoff run --release`
+on the same database SIGNOFF PASS with 31; every own check passes (setup
++0.008 ns, hold +0.081 ns, idle power 13.82% against 15%). A0 is the same
+database as in releases 1.3 and 1.4. B0 gave SIGNOFF OPEN with 30 checks passed: setup misses by
+-0.114 ns at 7 endpoints (release 1.4: -0.616 ns at 30), listed in
+`signoff/pending` with its cause; its own checks all pass. Release 1.5's B0 places each
+bias register's hold multiplexer, one mux2 fed by a buffer of its value bit,
+beside its flop, puts the inverters that the ECO copies for the palette
+error's accumulator at their registers, and maps the bias unit with a
+Han-Carlson carry tree (`runs/r23_b0_eco_rework.rst`). Its first B0 run, at
+commit e207724 without the value-bit buffers, missed setup by 0.141 ns and
+failed one capacitance limit (308.2 fF against 300 fF); 77a2ba9 adds the
+buffers.
 
 ## Targets and results
 
 The sign-off figures come from `signoff run` on each database, the others from
-the project's own checks (`mk/`). Both steppings are release 1.4 (commit
-4a3e981, one clean checkout); B0 of release 1.3 is kept for comparison.
-`runs/signoff.csv` holds release 1.4's recorded figures.
+the project's own checks (`mk/`). Both steppings are release 1.5 (commit
+77a2ba9, one checkout; see above); B0 of release 1.4 is kept for comparison.
+`runs/signoff.csv` holds release 1.5's recorded figures.
 
-| Target | Limit | A0, release 1.4 | B0, release 1.4 | B0, release 1.3 |
+| Target | Limit | A0, release 1.5 | B0, release 1.5 | B0, release 1.4 |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | pass (+0.008 ns) | -0.616 ns, 30 endpoints | -1.370 ns, 31 endpoints |
+| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | pass (+0.008 ns) | -0.114 ns, 7 endpoints | -0.616 ns, 30 endpoints |
 | Hold, every mode and corner | slack >= 0 | pass (+0.081 ns) | pass (+0.081 ns) | pass (+0.081 ns) |
 | Slew, capacitance, fanout, port buffers | Liberty limits | pass | pass | pass |
 | DRC, LVS, antennas, routing | clean | pass | pass | pass |
-| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 288 cells (sign-off count) | pass; 259 cells |
+| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 287 cells (sign-off count) | pass; 288 cells (sign-off count) |
 | Throughput | 8 cycles a block | 8 | 8 | 8 |
 | Latency, last beat to staging write | 12 cycles | 11 | 11 | 11 |
-| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.328 / 0.478 ns | 2.337 / 0.478 ns | 2.335 / 0.479 ns |
-| Utilization ((cells + SRAMs) / core) | 52% | 51.69% | 51.81% | 51.80% |
+| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.328 / 0.478 ns | 2.337 / 0.481 ns | 2.337 / 0.478 ns |
+| Utilization ((cells + SRAMs) / core) | 52% | 51.69% | 51.81% | 51.81% |
 | Idle power | 15% of workload | 13.82% | 13.80% | 13.80% |
 | SRAM input hold, four sessions | slack >= 0 | +0.081 ns | +0.081 ns | +0.081 ns |
 | Configuration leaves | A0: room for ECO-1; B0: its flops on A0's leaves | pass | pass | pass |
@@ -70,6 +73,7 @@ The releases are listed below.
 | 1.2 | 64e44d3 (A0 by `make signoff`, B0 by `make b0-signoff` in the same checkout) | The same views of both steppings; not signed off (setup of both) |
 | 1.3 | a23f498 (A0 by `make signoff`, B0 by `make b0-signoff` in the same checkout) | The same views of both steppings; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
 | 1.4 | 4a3e981 (A0 by `make signoff`, B0 by `make b0-signoff` in the same checkout) | The same views of both steppings, timing models without the input driver; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
+| 1.5 | 77a2ba9 (A0 by `make signoff` at b31f8ea, B0 by `make b0-signoff` in the same checkout at 77a2ba9) | The same views of both steppings, B0 with the reworked ECO; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
 
 ## Building and testing
 
@@ -115,13 +119,18 @@ link to a cache folder.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
-- B0 setup: -0.616 ns at 30 endpoints (release 1.4). ECO-1 puts the bias
-  subtraction in the same cycle as the selector's comparators, on a path on
-  which A0 leaves +1.94 ns, and the unit takes 2.3 ns in place. Moving the
-  subtraction ahead of the palette error register keeps the specified write
-  boundary but meets only +0.66 ns there, and a winner override after the
-  selector takes 461 cells; neither is done (`runs/r21_b0_closing.rst`). The
-  closing stage uses 288 of the 300 cells allowed.
+- B0 setup: -0.114 ns at 7 endpoints (release 1.5). ECO-1 puts the
+  bias subtraction in the same cycle as the selector's comparators, on a path
+  on which A0 leaves +1.94 ns, and the unit takes about 2 ns in place. The
+  failing paths start at the bias flops (-0.114 ns) and at both lanes'
+  palette error registers (-0.055 and -0.028 ns; flow's timer on the final
+  database). One unit after the lane multiplexer in place of one a lane
+  (trials t29 to t31, `runs/r23_b0_eco_rework.rst`) meets on the bias path
+  and needs about 90 ECO cells fewer, but then lane 1's valid register, whose
+  select tree in A0 is slow, misses by 0.4 ns; rebuilding that tree for the
+  28 palette select pins is the next step. Moving the subtraction ahead of the
+  palette error register meets only +0.66 ns there, and a winner override
+  after the selector takes 461 cells (`runs/r21_b0_closing.rst`).
 - `signoff run --release` was run for A0 only (SIGNOFF PASS); B0 has a
   pending item.
 - A0's setup margin is small (+0.008 ns); the closing stage stops at zero
