@@ -774,14 +774,21 @@ The ECO runs in ``build/fmc_enc_b0`` in the steps below.
    the ``SCD`` pin of the next flop in the chain stay on Q. Where A0 shares an
    inverter of an error bit between the accumulator and the comparators, the
    inverter is copied for the accumulator and placed at its register; the
-   script stops with an error on any other load that leads to both. Each hold
+   script stops with an error on any other load that leads to both. A0's
+   antenna diodes on a Q net stay with the comparators' loads, whose gates
+   they protect, and do not follow the register's new net. Each hold
    multiplexer, which step 1 maps as an inverter, a nand2 and an o21ai, becomes
    one sg13g2_mux2_1 beside its flop, fed with its value bit by a buf_2
    beside the input register (without it, the wire put one input register's
    Q over its 300 fF limit), and the script stops on a cone of another
    form. The new cells are placed in the
    free space kept around the selector, the decode beside the input register,
-   and the placement is legalized with a limited displacement.
+   and the placement is legalized with a limited displacement. An inverter or
+   buffer of A0 that a subtractor's output now drives, and that stood by the
+   palette error register, moves beside the subtractor's output gate where
+   that saves at least 30 um of wire. Each ``PALETTE_BIAS`` flop drives only
+   a buf_16 beside it, which drives both subtractors, the flop's hold
+   multiplexer and its scan successor.
 4. The flops' clock pins join the two leaves, their resets the reset net and
    their ``SCE`` pins ``scan_en``, and the chain of section 11.1 is broken once
    and stitched through the segment.
@@ -797,7 +804,10 @@ The ECO runs in ``build/fmc_enc_b0`` in the steps below.
 At most 300 instances may be added or moved, as the requirements and the
 sign-off's ``eco_cells`` goal count them. The count takes every instance that
 A0's final database lacks and every one whose place differs, and leaves out
-fill. A resized cell that keeps its place is not counted. Up to release 1.3
+fill and antenna diodes, which the sign-off's ``cells_added`` leaves out too;
+the ECO stage reports the diodes on a line of their own. Up to release 1.5
+the ECO and closing stages counted the diodes (release 1.5's B0: 298 by the
+closing stage, 287 by the sign-off). A resized cell that keeps its place is not counted. Up to release 1.3
 this section counted resized cells as well, which the ECO then never did. B0
 of release 1.4 has 48 resized cells, 29 of them moved, so under that earlier
 count it would stand at 307 by the sign-off's figures. The new cells of the table number

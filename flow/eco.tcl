@@ -509,6 +509,11 @@ foreach lane {0 1} {
                     continue
                 }
                 if {[dict exists $selector_cells [$load getName]]} continue
+                # An antenna diode of A0 protects the selector's gates at the
+                # far end of the old net and stays there. Moved to the
+                # register's new net, two diodes in release 1.5's B0 hung
+                # about 260 um of wire on lane 1's error[2] register.
+                if {[[$load getMaster] getType] eq "CORE_ANTENNACELL"} continue
                 $iterm disconnect
                 $iterm connect $own
             }
@@ -649,6 +654,57 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 
+# An inverter or buffer of A0 that a unit output now drives stood beside the
+# palette error register, which drove it in A0; the unit stands among the
+# selector cells. Where its place costs more than relocate_span um of wire
+# (from the unit's gate to it and on to the centre of its loads, against
+# from the gate to that centre), it moves beside the unit's gate. In
+# release 1.5's B0, five of lane 0's such inverters stood 48 to 141 um from
+# the unit, and lane 0's worst path ran 100 um from the unit back to one
+# and 180 um on to the comparators.
+set relocate_span 30.0
+set relocated {}
+foreach inst [$block getInsts] {
+    if {![string match eco_lane* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [$inst getLocation] dx dy
+        foreach load_iterm [[$iterm getNet] getITerms] {
+            if {[$load_iterm isOutputSignal]} continue
+            set load [$load_iterm getInst]
+            if {![dict exists $start_cells [$load getName]] || $load in $relocated} continue
+            if {![regexp {^sg13g2_(inv|buf)_} [[$load getMaster] getName]]} continue
+            set out [lindex [lmap o [$load getITerms] { if {![$o isOutputSignal]} continue; set o }] 0]
+            if {$out eq "" || [$out getNet] eq "NULL"} continue
+            set xs {}
+            set ys {}
+            foreach other [[$out getNet] getITerms] {
+                if {[$other isOutputSignal]} continue
+                lassign [[$other getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            if {![llength $xs]} continue
+            set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            lassign [$load getLocation] lx ly
+            set now [expr {abs($lx - $dx) + abs($ly - $dy) + abs($lx - $cx) + abs($ly - $cy)}]
+            set beside [expr {abs($dx - $cx) + abs($dy - $cy)}]
+            if {$now - $beside < $relocate_span * $dbu} continue
+            puts [format "eco: %s (%s) moves beside %s, %.1f um of wire less" [$load getName] \
+                [[$load getMaster] getName] [$inst getName] [expr {($now - $beside) / double($dbu)}]]
+            $load setPlacementStatus PLACED
+            $load setLocation $dx $dy
+            lappend relocated $load
+        }
+    }
+}
+if {[llength $relocated]} {
+    detailed_placement
+    foreach load $relocated { $load setPlacementStatus LOCKED }
+}
+puts "eco: [llength $relocated] cells of A0 moved beside the units"
+
 # ---- Repair -------------------------------------------------------------------
 # Timing is repaired on estimated wires. Start cells stay locked and
 # untouchable, since a resized start cell could not be legalized around its
@@ -674,17 +730,26 @@ report_timing_summary eco_before_repair
 # to Q on the worst path, with 0.28 ns more in the repeater, and the closing
 # trial t24 took two of those repeaters out as delay-only. One repeater a bit
 # also leaves eight cells of the allowance to the closing stage.
+# The repeater takes every load of the flop, its own hold multiplexer and
+# its scan successor too, so that Q drives only the repeater beside it: in
+# release 1.5's B0 the multiplexer and the successor hung up to 90 um of
+# wire on Q (37.6 fF and 0.49 ns from clock to Q on the worst path).
 foreach net $bias_nets {
     set loads {}
+    set held {}
     foreach iterm [$net getITerms] {
-        if {[string match eco_lane* [[$iterm getInst] getName]]} {
-            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
+        if {[$iterm isOutputSignal]} continue
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[[$iterm getInst] isDoNotTouch]} { lappend held [$iterm getInst] }
     }
     set flop [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
     lassign [$flop getLocation] x y
+    foreach load $held { $load setDoNotTouch 0 }
     insert_buffer -buffer_cell $eco_bias_repeater_cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -load_pins $loads -buffer_name eco_bias -net_name eco_bias
+    # The scan successor is a start cell, held untouchable for the repair;
+    # only its input pin moves to the repeater's net.
+    foreach load $held { $load setDoNotTouch 1 }
 }
 # A new cell that drives more than eight loads has them split among
 # repeaters of at most eight, by position.
@@ -788,22 +853,30 @@ detailed_route {*}$route_args
 set rounds [repair_antenna_rounds $route_args]
 
 # ---- Disturbance ---------------------------------------------------------------
+# Antenna diodes are counted apart and left out of the allowance, as the
+# sign-off's cells_added and the closing stage leave them out.
 set added 0
+set diodes 0
 set moved 0
 set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $start_cells $name]} {
-        incr added
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+            incr diodes
+        } else {
+            incr added
+        }
         continue
     }
     lassign [dict get $start_cells $name] location master
     if {$location ne [$inst getLocation]} { incr moved }
     if {$master ne [[$inst getMaster] getName]} { incr resized }
 }
-set removed [expr {[dict size $start_cells] - ([llength [$block getInsts]] - $added)}]
+set removed [expr {[dict size $start_cells] - ([llength [$block getInsts]] - $added - $diodes)}]
 set handle [open $reports/eco.rpt w]
 puts $handle [format "%-24s %8d" "cells added" $added]
+puts $handle [format "%-24s %8d" "antenna diodes added" $diodes]
 puts $handle [format "%-24s %8d" "cells moved" $moved]
 puts $handle [format "%-24s %8d" "cells resized" $resized]
 puts $handle [format "%-24s %8d" "cells removed" $removed]

@@ -36,6 +36,10 @@ foreach corner {slow fast} {
 # added to or moved from the ECO's start database number at most
 # eco_cell_limit. The count takes every instance that the start database
 # lacks and every one whose place differs; a removed cell is not counted.
+# Antenna diodes are left out, like fill, as the sign-off's cells_added
+# leaves them out: release 1.5's B0 stood at 298 by this stage's count and
+# at 287 by the sign-off's, and the 11 between were its diodes. Trial t34
+# then stopped at 301 to 303 with them, at 290 without.
 set eco_start_places {}
 if {[info exists ::env(ECO_START)] && $::env(ECO_START) ne ""} {
     set start_db [odb::dbDatabase_create]
@@ -51,6 +55,7 @@ proc eco_disturbance {} {
     if {![llength $::eco_start_places]} { return 0 }
     set count 0
     foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
         set name [$inst getName]
         if {![dict exists $::eco_start_places $name] || [dict get $::eco_start_places $name] ne [$inst getLocation]} {
             incr count
