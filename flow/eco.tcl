@@ -704,6 +704,20 @@ if {[llength $relocated]} {
     foreach load $relocated { $load setPlacementStatus LOCKED }
 }
 puts "eco: [llength $relocated] cells of A0 moved beside the units"
+# The legalizer scatters each unit's cells, which all start at one place,
+# over the free sites around it. The detailed placement optimizer then
+# shortens the new cells' wires; the start cells stay locked and do not
+# move. In trial t36 this took the ECO stage from -0.286 ns to -0.054 ns.
+improve_placement
+set moved_start 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] ne [$inst getLocation]
+        && $inst ni $relocated} {
+        incr moved_start
+    }
+}
+if {$moved_start} { error "eco: improve_placement moved $moved_start start cells" }
 
 # ---- Repair -------------------------------------------------------------------
 # Timing is repaired on estimated wires. Start cells stay locked and
