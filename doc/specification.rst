@@ -755,9 +755,14 @@ Unit                  Cells                                                     
 ``fmc_input``         A buf_2 for each multiplexer's value bit                   8          Beside the input register
 ``fmc_selector``      Two copies of ``fmc_palette_bias``, one for each lane      2 x 98     Free space around the selector
 ``fmc_lane``          Inverters copied for the palette error's accumulator       12         At their palette error registers
-``fmc_input``         Decode of index 2 and the zero upper byte                  about 6    Beside the input register
-Any                   Buffers on ``config_bias``, ``scan_en`` and the reset      up to 10   Along the nets
+``fmc_input``         Decode of index 2 and the zero upper byte                  14         Beside the input register
+``fmc_config``        A buf_16 a flop, driving both subtractors, the hold        8          Beside the flops
+                      multiplexer and the scan successor
+Any                   Repeaters of new nets over the slew limit or with more     8          At the driver, or by the
+                      than eight loads                                                      loads' places
 ====================  =========================================================  =========  ==============================
+
+The counts of the last three rows are those of release 1.6's B0.
 
 The ECO runs in ``build/fmc_enc_b0`` in the steps below.
 
@@ -786,7 +791,10 @@ The ECO runs in ``build/fmc_enc_b0`` in the steps below.
    and the placement is legalized with a limited displacement. An inverter or
    buffer of A0 that a subtractor's output now drives, and that stood by the
    palette error register, moves beside the subtractor's output gate where
-   that saves at least 30 um of wire. Each ``PALETTE_BIAS`` flop drives only
+   that saves at least 30 um of wire. After legalization OpenROAD's detailed
+   placement optimizer (``improve_placement``) shortens the new cells' wires
+   while every start cell stays locked (from commit 607ddac; the stage stops
+   if a start cell moves). Each ``PALETTE_BIAS`` flop drives only
    a buf_16 beside it, which drives both subtractors, the flop's hold
    multiplexer and its scan successor.
 4. The flops' clock pins join the two leaves, their resets the reset net and
@@ -811,9 +819,10 @@ closing stage, 287 by the sign-off). A resized cell that keeps its place is not 
 this section counted resized cells as well, which the ECO then never did. B0
 of release 1.4 has 48 resized cells, 29 of them moved, so under that earlier
 count it would stand at 307 by the sign-off's figures. The new cells of the table number
-238, or 248 with all ten buffers (release 1.4's ECO had 2 x 87 unit cells
-and 24 cells of hold multiplexers), which leaves about 52 for legalization and
-repair. The script stops with an error when the count passes 300 instead of
+262 in release 1.6's B0, whose ECO stage also moves seven of A0's inverters
+beside the subtractors (step 3); its closing stage then adds four repeaters
+and moves 19 resized cells, 292 in all by the sign-off's count (266 added,
+26 moved), with 11 antenna diodes besides. The script stops with an error when the count passes 300 instead of
 writing the database. The items that the ECO must
 not change, and the check that holds each, are listed below.
 

@@ -424,3 +424,73 @@ column.
      - clean in both
      - A0 934,953 um2 of cells, 51.69%; B0 287 ECO cells (sign-off count)
      - ``r24_release15``; excerpts in ``rel15/``
+   * - t32
+     - B0's bias flop drives only its buf_16; A0's diodes stay with the selector loads
+     - ECO stage (then stopped)
+     - -0.452 (ECO stage)
+     - -5.308
+     - +0.081
+     - 0
+     - -
+     - 273 cells added (with diodes)
+     - ``r25_b0_bias_places``
+   * - t33
+     - t32 and a buf_4 after each unit xnor2 or xor2 with three or more loads
+     - ECO stage (then stopped)
+     - -0.458 (ECO stage)
+     - -4.792
+     - +0.081
+     - 0
+     - -
+     - 285 cells added (with diodes)
+     - ``r25_b0_bias_places``
+   * - t34
+     - t32 and seven A0 inverters moved beside the units
+     - Closing stage (every round refused by the count with diodes)
+     - -0.054 (round 2; ECO stage -0.286)
+     - -
+     - +0.081
+     - 0
+     - -
+     - 290 to 292 ECO cells without diodes, 301 to 303 with
+     - ``r25_b0_bias_places``; excerpts in ``t34/``
+   * - t35
+     - t34 with antenna jumpers ahead of diodes
+     - ECO stage; jumpers left all seven violations (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r25_b0_bias_places``
+   * - t36
+     - b9f742a and the detailed placement optimizer on the new cells (commit 607ddac)
+     - Closing stage (stopped after it)
+     - +0.104 (round 1; ECO stage -0.054)
+     - 0
+     - +0.081
+     - 0
+     - -
+     - 281 ECO cells (stage count, as the sign-off's)
+     - ``r25_b0_bias_places``; excerpts in ``t36/``
+   * - re-tap
+     - t34's round 2 with lane 1's winner repeaters taken from the first repeater of each chain
+     - Routed and extracted in a session of its own
+     - -0.053
+     - -
+     - +0.081
+     - 0
+     - -
+     - -
+     - ``r25_b0_bias_places``
+   * - rel16
+     - Release run: one clean checkout; ``make signoff`` for A0 at d62f928 (8 threads, own checks by hand with its command), A0's closing stage rebuilt at b9f742a (bit-identical), ``signoff run --release`` for A0, ``make b0-signoff`` in the same checkout at b9f742a (8 threads)
+     - A0 and B0 GDS, views, sign-off and own checks
+     - A0 +0.008 (SIGNOFF PASS); B0 -0.054 (6 endpoints)
+     - A0 0; B0 -0.138
+     - +0.081
+     - 0
+     - clean in both
+     - A0 934,953 um2 of cells, 51.69%; B0 292 ECO cells (sign-off count)
+     - ``r26_release16``; excerpts in ``rel16/``

@@ -8,45 +8,44 @@ block in IHP SG13G2 with eight kit SRAMs: four 256x48 line buffers and four
 256x64 staging memories. Stepping A0 is built from the RTL; stepping B0 adds
 ECO-1 (palette preference) on the routed A0 database.
 
-![Routed block, stepping A0, release 1.5](runs/rel15/fmc_enc_routed.png)
+![Routed block, stepping A0, release 1.6](runs/rel16/fmc_enc_routed.png)
 
-Stepping **A0 is signed off**; stepping **B0 is not**. Release 1.5 is commit
-77a2ba9 (`runs/r24_release15.rst`): one clean checkout built A0 at commit
-b31f8ea with `make signoff` and signed it off, A0's own checks ran with its
+Stepping **A0 is signed off**; stepping **B0 is not**. Release 1.6 is commit
+b9f742a (`runs/r26_release16.rst`): one clean checkout built A0 at commit
+d62f928 with `make signoff` and signed it off, A0's own checks ran with its
 command once it had been stopped short of B0, and the checkout was then
-moved forward to 77a2ba9, whose changes touch no input of an A0 stage, for
-`make b0-signoff`, which made B0 by ECO-1 on that A0 database and signed it
-off. A0 gave SIGNOFF PASS with 30 checks passed, and `signoff run --release`
-on the same database SIGNOFF PASS with 31; every own check passes (setup
-+0.008 ns, hold +0.081 ns, idle power 13.82% against 15%). A0 is the same
-database as in releases 1.3 and 1.4. B0 gave SIGNOFF OPEN with 30 checks passed: setup misses by
--0.114 ns at 7 endpoints (release 1.4: -0.616 ns at 30), listed in
-`signoff/pending` with its cause; its own checks all pass. Release 1.5's B0 places each
-bias register's hold multiplexer, one mux2 fed by a buffer of its value bit,
-beside its flop, puts the inverters that the ECO copies for the palette
-error's accumulator at their registers, and maps the bias unit with a
-Han-Carlson carry tree (`runs/r23_b0_eco_rework.rst`). Its first B0 run, at
-commit e207724 without the value-bit buffers, missed setup by 0.141 ns and
-failed one capacitance limit (308.2 fF against 300 fF); 77a2ba9 adds the
-buffers.
+moved forward to b9f742a for `make b0-signoff`, which made B0 by ECO-1 on
+that A0 database and signed it off. Of A0's stage inputs, b9f742a changes
+only the closing stage's ECO count; A0's closing stage, rebuilt from the
+same checkout's routed database at b9f742a, gave a bit-identical database,
+so no later stage ran again. A0 gave SIGNOFF PASS with 30 checks passed, and
+`signoff run --release` on the same database SIGNOFF PASS with 31; every own
+check passes (setup +0.008 ns, hold +0.081 ns, idle power 13.82% against
+15%). A0 is the same database as in releases 1.3 to 1.5. B0 gave SIGNOFF OPEN
+with 30 checks passed: setup misses by -0.054 ns at 6 endpoints (release 1.5:
+-0.114 ns at 7), listed in `signoff/pending` with its cause. Release 1.6's
+ECO drives each bias flop's Q only into its repeater, keeps A0's antenna
+diodes with the comparators' gates, and moves seven of A0's inverters beside
+the bias units (`runs/r25_b0_bias_places.rst`); its ECO count leaves out the
+antenna diodes, as the sign-off's does.
 
 ## Targets and results
 
 The sign-off figures come from `signoff run` on each database, the others from
-the project's own checks (`mk/`). Both steppings are release 1.5 (commit
-77a2ba9, one checkout; see above); B0 of release 1.4 is kept for comparison.
-`runs/signoff.csv` holds release 1.5's recorded figures.
+the project's own checks (`mk/`). Both steppings are release 1.6 (commit
+b9f742a, one checkout; see above); B0 of release 1.5 is kept for comparison.
+`runs/signoff.csv` holds release 1.6's recorded figures.
 
-| Target | Limit | A0, release 1.5 | B0, release 1.5 | B0, release 1.4 |
+| Target | Limit | A0, release 1.6 | B0, release 1.6 | B0, release 1.5 |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | pass (+0.008 ns) | -0.114 ns, 7 endpoints | -0.616 ns, 30 endpoints |
+| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | pass (+0.008 ns) | -0.054 ns, 6 endpoints | -0.114 ns, 7 endpoints |
 | Hold, every mode and corner | slack >= 0 | pass (+0.081 ns) | pass (+0.081 ns) | pass (+0.081 ns) |
 | Slew, capacitance, fanout, port buffers | Liberty limits | pass | pass | pass |
 | DRC, LVS, antennas, routing | clean | pass | pass | pass |
-| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 287 cells (sign-off count) | pass; 288 cells (sign-off count) |
+| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 292 cells (sign-off count) | pass; 287 cells (sign-off count) |
 | Throughput | 8 cycles a block | 8 | 8 | 8 |
 | Latency, last beat to staging write | 12 cycles | 11 | 11 | 11 |
-| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.328 / 0.478 ns | 2.337 / 0.481 ns | 2.337 / 0.478 ns |
+| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.328 / 0.478 ns | 2.340 / 0.483 ns | 2.337 / 0.481 ns |
 | Utilization ((cells + SRAMs) / core) | 52% | 51.69% | 51.81% | 51.81% |
 | Idle power | 15% of workload | 13.82% | 13.80% | 13.80% |
 | SRAM input hold, four sessions | slack >= 0 | +0.081 ns | +0.081 ns | +0.081 ns |
@@ -74,6 +73,7 @@ The releases are listed below.
 | 1.3 | a23f498 (A0 by `make signoff`, B0 by `make b0-signoff` in the same checkout) | The same views of both steppings; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
 | 1.4 | 4a3e981 (A0 by `make signoff`, B0 by `make b0-signoff` in the same checkout) | The same views of both steppings, timing models without the input driver; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
 | 1.5 | 77a2ba9 (A0 by `make signoff` at b31f8ea, B0 by `make b0-signoff` in the same checkout at 77a2ba9) | The same views of both steppings, B0 with the reworked ECO; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
+| 1.6 | b9f742a (A0 by `make signoff` at d62f928, its closing stage rebuilt bit-identical at b9f742a; B0 by `make b0-signoff` in the same checkout at b9f742a) | The same views of both steppings, B0 with the bias flop's load and A0's inverters placed for the units; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
 
 ## Building and testing
 
@@ -119,18 +119,21 @@ link to a cache folder.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
-- B0 setup: -0.114 ns at 7 endpoints (release 1.5). ECO-1 puts the
+- B0 setup: -0.054 ns at 6 endpoints (release 1.6). ECO-1 puts the
   bias subtraction in the same cycle as the selector's comparators, on a path
-  on which A0 leaves +1.94 ns, and the unit takes about 2 ns in place. The
-  failing paths start at the bias flops (-0.114 ns) and at both lanes'
-  palette error registers (-0.055 and -0.028 ns; flow's timer on the final
-  database). One unit after the lane multiplexer in place of one a lane
-  (trials t29 to t31, `runs/r23_b0_eco_rework.rst`) meets on the bias path
-  and needs about 90 ECO cells fewer, but then lane 1's valid register, whose
-  select tree in A0 is slow, misses by 0.4 ns; rebuilding that tree for the
-  28 palette select pins is the next step. Moving the subtraction ahead of the
-  palette error register meets only +0.66 ns there, and a winner override
-  after the selector takes 461 cells (`runs/r21_b0_closing.rst`).
+  on which A0 leaves +1.94 ns. Every failing endpoint is a select register of
+  lane 1's packer; the failing paths start at the bias flops (-0.054 ns) and
+  at lane 0's palette error registers (-0.051 ns), and spend 2.0 to 2.3 ns
+  in the unit and about 0.75 ns in the three A0 repeaters that carry the
+  winner past lane 0's packer to lane 1's (`runs/r25_b0_bias_places.rst`).
+  Trial t36 (the detailed placement optimizer on the new cells, commit
+  607ddac) reached -0.054 ns after its ECO stage alone, against -0.286 ns;
+  its closing rounds and a B0 run of it are in progress at the end of this
+  session and not part of release 1.6. One unit after the lane multiplexer
+  (trials t29 to t31, `runs/r23_b0_eco_rework.rst`) leaves lane 1's valid
+  register 0.4 ns short; moving the subtraction ahead of the palette error
+  register meets only +0.66 ns there, and a winner override after the
+  selector takes 461 cells (`runs/r21_b0_closing.rst`).
 - `signoff run --release` was run for A0 only (SIGNOFF PASS); B0 has a
   pending item.
 - A0's setup margin is small (+0.008 ns); the closing stage stops at zero
