@@ -153,7 +153,9 @@ The findings, their fixes and their cover are listed below.
        stage, by 0.616 ns (``runs/r21_b0_closing.rst``), B0 of release 1.5, with the hold multiplexers
        and copied inverters placed at their registers, by 0.114 ns (``runs/r23_b0_eco_rework.rst``), B0 of
        release 1.6, with the bias flop driving only its repeater and A0's inverters beside the units, by
-       0.054 ns (open, ``signoff/pending``; ``runs/r25_b0_bias_places.rst``).
+       0.054 ns (``runs/r25_b0_bias_places.rst``); B0 of release 1.7, with the detailed placement
+       optimizer on the ECO's cells, meets setup at +0.104 ns and is signed off
+       (``runs/r27_release17.rst``).
    * - E3
      - The plan's leaves, chain lengths (735 and 736), "chain 3 holds every selector flop" and worst path
        come from run r14, whose RTL registered the winner in the selector. The A0 RTL now registers one-hot

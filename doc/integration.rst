@@ -282,8 +282,10 @@ Added logic       None                                  8 ``PALETTE_BIAS`` flops
                                                         lane ahead of the selector's comparators, and the
                                                         index-2 decode and a buffer for each value bit
                                                         beside the input register
-Disturbance       None                                  At most 300 instances added or moved, fill not
-                                                        counted
+Disturbance       None                                  At most 300 instances added or moved, fill and
+                                                        antenna diodes not counted (release 1.7: 281)
+Timing            Setup +0.008 ns, hold +0.081 ns       Setup +0.104 ns, hold +0.081 ns (release 1.7)
+                  (releases 1.3 to 1.7)
 Scan chains       Eight                                 Eight, with the 8 new flops as one segment in the
                                                         chain that holds ``fmc_config``
 ================  ====================================  ====================================================

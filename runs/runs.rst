@@ -494,3 +494,13 @@ column.
      - clean in both
      - A0 934,953 um2 of cells, 51.69%; B0 292 ECO cells (sign-off count)
      - ``r26_release16``; excerpts in ``rel16/``
+   * - rel17
+     - Release run: one clean checkout of 607ddac with release 1.6's A0 build folder; A0 signed off again at 607ddac; ``make b0-signoff`` at 607ddac (8 threads); B0's sign-off with ``--record`` and ``--release``, A0's own checks and ``--release`` at 17e78ea; B0's ``--release`` again at e6afb90 after its figures were recorded
+     - A0 and B0 GDS, views, sign-off and own checks
+     - A0 +0.008 (SIGNOFF PASS); B0 +0.104 (SIGNOFF PASS)
+     - 0 in both
+     - +0.081
+     - 0
+     - clean in both
+     - A0 934,953 um2 of cells, 51.69%; B0 281 ECO cells (sign-off count), 51.80%
+     - ``r27_release17``; excerpts in ``rel17/``

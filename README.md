@@ -8,45 +8,45 @@ block in IHP SG13G2 with eight kit SRAMs: four 256x48 line buffers and four
 256x64 staging memories. Stepping A0 is built from the RTL; stepping B0 adds
 ECO-1 (palette preference) on the routed A0 database.
 
-![Routed block, stepping A0, release 1.6](runs/rel16/fmc_enc_routed.png)
+![Routed block, stepping B0, release 1.7](runs/rel17/fmc_enc_b0_routed.png)
 
-Stepping **A0 is signed off**; stepping **B0 is not**. Release 1.6 is commit
-b9f742a (`runs/r26_release16.rst`): one clean checkout built A0 at commit
-d62f928 with `make signoff` and signed it off, A0's own checks ran with its
-command once it had been stopped short of B0, and the checkout was then
-moved forward to b9f742a for `make b0-signoff`, which made B0 by ECO-1 on
-that A0 database and signed it off. Of A0's stage inputs, b9f742a changes
-only the closing stage's ECO count; A0's closing stage, rebuilt from the
-same checkout's routed database at b9f742a, gave a bit-identical database,
-so no later stage ran again. A0 gave SIGNOFF PASS with 30 checks passed, and
-`signoff run --release` on the same database SIGNOFF PASS with 31; every own
-check passes (setup +0.008 ns, hold +0.081 ns, idle power 13.82% against
-15%). A0 is the same database as in releases 1.3 to 1.5. B0 gave SIGNOFF OPEN
-with 30 checks passed: setup misses by -0.054 ns at 6 endpoints (release 1.5:
--0.114 ns at 7), listed in `signoff/pending` with its cause. Release 1.6's
-ECO drives each bias flop's Q only into its repeater, keeps A0's antenna
-diodes with the comparators' gates, and moves seven of A0's inverters beside
-the bias units (`runs/r25_b0_bias_places.rst`); its ECO count leaves out the
-antenna diodes, as the sign-off's does.
+Both steppings are **signed off**. Release 1.7 is commit e6afb90
+(`runs/r27_release17.rst`). One clean checkout of commit 607ddac took release
+1.6's A0 build folder (A0 built at d62f928; its closing stage rebuilt
+bit-identical at b9f742a; no A0 stage input differs at 607ddac), signed A0
+off again and made B0 with `make b0-signoff`. B0's first sign-off found every
+check passing and failed only the stale pending row of B0's setup, which
+commit 17e78ea removed; the checkout was moved forward for B0's sign-off,
+its `--release` run (after the new figures were recorded, commit e6afb90),
+and A0's own checks and `--release` run. A0: SIGNOFF PASS with 30 checks
+passed, `--release` SIGNOFF PASS with 31; every own check passes (setup
++0.008 ns, hold +0.081 ns, idle power 13.82% against 15%). A0 is the same
+database as in releases 1.3 to 1.6. B0: SIGNOFF PASS with 31 checks passed
+and `--release` SIGNOFF PASS with 32, setup +0.104 ns, hold +0.081 ns, 281
+ECO cells of the 300 allowed; every own check passes. B0's ECO of release 1.7
+drives each bias flop's Q only into its repeater, keeps A0's antenna diodes
+with the comparators' gates, moves seven of A0's inverters beside the bias
+units and then shortens the new cells' wires with the detailed placement
+optimizer (`runs/r25_b0_bias_places.rst`).
 
 ## Targets and results
 
 The sign-off figures come from `signoff run` on each database, the others from
-the project's own checks (`mk/`). Both steppings are release 1.6 (commit
-b9f742a, one checkout; see above); B0 of release 1.5 is kept for comparison.
-`runs/signoff.csv` holds release 1.6's recorded figures.
+the project's own checks (`mk/`). Both steppings are release 1.7 (see above);
+B0 of release 1.6 is kept for comparison. `runs/signoff.csv` holds release
+1.7's recorded figures.
 
-| Target | Limit | A0, release 1.6 | B0, release 1.6 | B0, release 1.5 |
+| Target | Limit | A0, release 1.7 | B0, release 1.7 | B0, release 1.6 |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | pass (+0.008 ns) | -0.054 ns, 6 endpoints | -0.114 ns, 7 endpoints |
+| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | pass (+0.008 ns) | pass (+0.104 ns) | -0.054 ns, 6 endpoints |
 | Hold, every mode and corner | slack >= 0 | pass (+0.081 ns) | pass (+0.081 ns) | pass (+0.081 ns) |
 | Slew, capacitance, fanout, port buffers | Liberty limits | pass | pass | pass |
 | DRC, LVS, antennas, routing | clean | pass | pass | pass |
-| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 292 cells (sign-off count) | pass; 287 cells (sign-off count) |
+| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 281 cells (sign-off count) | pass; 292 cells (sign-off count) |
 | Throughput | 8 cycles a block | 8 | 8 | 8 |
 | Latency, last beat to staging write | 12 cycles | 11 | 11 | 11 |
-| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.328 / 0.478 ns | 2.340 / 0.483 ns | 2.337 / 0.481 ns |
-| Utilization ((cells + SRAMs) / core) | 52% | 51.69% | 51.81% | 51.81% |
+| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.328 / 0.478 ns | 2.334 / 0.479 ns | 2.340 / 0.483 ns |
+| Utilization ((cells + SRAMs) / core) | 52% | 51.69% | 51.80% | 51.81% |
 | Idle power | 15% of workload | 13.82% | 13.80% | 13.80% |
 | SRAM input hold, four sessions | slack >= 0 | +0.081 ns | +0.081 ns | +0.081 ns |
 | Configuration leaves | A0: room for ECO-1; B0: its flops on A0's leaves | pass | pass | pass |
@@ -74,6 +74,7 @@ The releases are listed below.
 | 1.4 | 4a3e981 (A0 by `make signoff`, B0 by `make b0-signoff` in the same checkout) | The same views of both steppings, timing models without the input driver; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
 | 1.5 | 77a2ba9 (A0 by `make signoff` at b31f8ea, B0 by `make b0-signoff` in the same checkout at 77a2ba9) | The same views of both steppings, B0 with the reworked ECO; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
 | 1.6 | b9f742a (A0 by `make signoff` at d62f928, its closing stage rebuilt bit-identical at b9f742a; B0 by `make b0-signoff` in the same checkout at b9f742a) | The same views of both steppings, B0 with the bias flop's load and A0's inverters placed for the units; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
+| 1.7 | e6afb90 (A0: release 1.6's database, signed off again at 607ddac; B0 by `make b0-signoff` at 607ddac, signed off at e6afb90) | The same views of both steppings, B0 with the placement optimizer on the ECO's cells; both steppings signed off (SIGNOFF PASS, also with `--release`) |
 
 ## Building and testing
 
@@ -117,27 +118,19 @@ link to a cache folder.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure and cause.
+Nothing is pending in `signoff/pending`.
 
-- B0 setup: -0.054 ns at 6 endpoints (release 1.6). ECO-1 puts the
-  bias subtraction in the same cycle as the selector's comparators, on a path
-  on which A0 leaves +1.94 ns. Every failing endpoint is a select register of
-  lane 1's packer; the failing paths start at the bias flops (-0.054 ns) and
-  at lane 0's palette error registers (-0.051 ns), and spend 2.0 to 2.3 ns
-  in the unit and about 0.75 ns in the three A0 repeaters that carry the
-  winner past lane 0's packer to lane 1's (`runs/r25_b0_bias_places.rst`).
-  Trial t36 (the detailed placement optimizer on the new cells, commit
-  607ddac) reached -0.054 ns after its ECO stage alone, against -0.286 ns;
-  its closing rounds and a B0 run of it are in progress at the end of this
-  session and not part of release 1.6. One unit after the lane multiplexer
-  (trials t29 to t31, `runs/r23_b0_eco_rework.rst`) leaves lane 1's valid
-  register 0.4 ns short; moving the subtraction ahead of the palette error
-  register meets only +0.66 ns there, and a winner override after the
-  selector takes 461 cells (`runs/r21_b0_closing.rst`).
-- `signoff run --release` was run for A0 only (SIGNOFF PASS); B0 has a
-  pending item.
+- B0's setup margin is +0.104 ns and its paths still run through the bias
+  unit (about 2 ns) and the three A0 repeaters that carry the winner past
+  lane 0's packer to lane 1's (`runs/r25_b0_bias_places.rst`). B0 of release
+  1.6, without the placement optimizer, missed by 0.054 ns.
 - A0's setup margin is small (+0.008 ns); the closing stage stops at zero
   slack (`runs/r19_closing.rst`).
+- Release 1.7 did not build A0 in its own checkout: it took release 1.6's A0
+  build folder, whose stages' inputs are unchanged (`runs/r27_release17.rst`).
+- Two guards of the ECO script have not been seen to fail on a bad input: the
+  hold multiplexer's form check and the stop when the placement optimizer
+  moves a start cell.
 - The timing models of release 1.3 and earlier count the assumed input
   driver into their arcs (about 20 ps of clock to output at the fast
   corner), so release 1.4's views replace them. The views have been compared
