@@ -6,6 +6,10 @@ if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
 
+# The reset's assertion is timed through the registers' clear arcs (Reset
+# below). The timer reads this before it builds its graph.
+set ::sta_preset_clear_arcs_enabled 1
+
 # ---- Clock ------------------------------------------------------------------
 create_clock -name clk -period 7.27 [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
@@ -45,12 +49,36 @@ set_output_delay {*}$outside -max 6.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # ---- Reset ------------------------------------------------------------------
-# rst_n is asynchronous to clk and reaches only the two-stage reset
-# synchronizer in this mode. The synchronizer resolves the release, so only the
-# wire to it is bounded. Its input delay counts from the clock source, not
-# from the tree, because the bound ignores clock latency.
-set_input_delay -clock clk 0.0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 2.0 -from [get_ports rst_n]
-# Hold (removal) is meaningless for an asynchronous release that the
-# synchronizer resamples.
-set_false_path -hold -from [get_ports rst_n]
+# The release of rst_n may come from any domain. The two-stage synchronizer
+# resolves it, so only the wire to the synchronizer is bounded, with the
+# release counted from the clock source because the bound ignores clock
+# latency. Removal there is meaningless for the same reason.
+set reset_sync_pins [get_pins {u_reset_sync.stage_first_reg/RESET_B u_reset_sync.stage_second_reg/RESET_B}]
+set_input_delay -clock clk -rise 0.0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency 2.0 -from [get_ports rst_n] -to $reset_sync_pins
+set_false_path -hold -from [get_ports rst_n] -to $reset_sync_pins
+
+# A reset of the encoder alone, with the stream partners running, falls from
+# a register on clk within 0.5 ns of the edge (interface section 7). The
+# clear arcs carry that fall through the synchronizer, the reset tree and the
+# port registers to the stream outputs, which keep their own budgets.
+set_input_delay {*}$outside -fall -max 0.5 [get_ports rst_n]
+set_input_delay {*}$outside -fall -min 0.0 [get_ports rst_n]
+
+# Within that cycle the clear also reaches register data pins, clock-gate
+# enables and SRAM inputs, whose captures are never used. Every register is
+# held clear until the release, a clock gate drives only registers held
+# clear, and the memories are never read before they are written after
+# reset. scan_out is read only in shift mode, where rst_n is held high.
+set cleared_outputs [all_registers -output_pins]
+set unused_captures [concat [all_registers -data_pins] \
+    [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == GATE"] \
+    [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
+        -filter "lib_pin_name =~ A_MEN || lib_pin_name =~ A_WEN || lib_pin_name =~ A_REN || lib_pin_name =~ A_ADDR* || lib_pin_name =~ A_DIN* || lib_pin_name =~ A_BM*"]]
+set_false_path -fall_from [get_ports rst_n] -through $cleared_outputs -to $unused_captures
+set_false_path -fall_from [get_ports rst_n] -to [get_ports {scan_out[*]}]
+
+# stage_second falls only by its clear. Its clock loads it with stage_first,
+# which is 1 from the first edge after the release, so a clocked fall never
+# happens.
+set_false_path -from [get_pins u_reset_sync.stage_second_reg/CLK] -fall_through [get_pins u_reset_sync.stage_second_reg/Q]

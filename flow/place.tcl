@@ -79,6 +79,58 @@ foreach port [$block getBTerms] {
         -buffer_name port_buffer -net_name port_buffer
     puts "port buffer for [$port getName]"
 }
+
+# ---- Reset branches of the stream ports -------------------------------------
+# A reset of the encoder alone must clear the stream outputs within the cycle
+# in which rst_n falls. On the shared reset net repair_design strings up to
+# ten drive-2 buffers from the synchronizer to a port register (4.6 ns at
+# placement), so the registers on each edge get a branch of their own at the
+# synchronizer, which repair buffers and times apart from the rest.
+set reset_root [[[$block findInst u_reset_sync.stage_second_reg] findITerm Q] getNet]
+set reset_select {}
+foreach iterm [$reset_root getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend reset_select [$iterm getInst]
+    }
+}
+if {[llength $reset_select] != 1} { error "the synchronizer drives [llength $reset_select] multiplexers, not one reset select" }
+set select_net [[[lindex $reset_select 0] findITerm X] getNet]
+lassign [[lindex $reset_select 0] getLocation] select_x select_y
+foreach {side pattern} {east m_axis_* west s_axis_tready} {
+    set registers {}
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "OUTPUT" || ![string match $pattern [$port getName]]} continue
+        set driver NULL
+        foreach iterm [[$port getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        while {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm A] getNet]
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+        }
+        if {$driver eq "NULL" || [$driver findITerm RESET_B] eq "NULL"
+            || [[$driver findITerm RESET_B] getNet] ne $select_net} {
+            error "output [$port getName] is not driven from a register on the reset select"
+        }
+        dict set registers [$driver getName] $driver
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] port_reset_$side]
+    $buffer setLocation $select_x $select_y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block port_reset_$side]
+    [$buffer findITerm A] connect $select_net
+    [$buffer findITerm X] connect $branch
+    foreach register [dict values $registers] {
+        set pin [$register findITerm RESET_B]
+        $pin disconnect
+        $pin connect $branch
+    }
+    puts "reset branch $side: [dict size $registers] port registers"
+}
+
 estimate_parasitics -placement
 repair_design
 

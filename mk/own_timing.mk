@@ -22,10 +22,11 @@ TIMING_FILES = $(wildcard $(TIMING_DIR)/*) flow/kit.tcl $(SETTINGS) $(wildcard c
 TIMING_ENV   = env THREADS=$(TIMING_THREADS) OPENROAD="$(OPENROAD)"
 RUN_CHECK    = $(TIMING_DIR)/run_check.sh
 
-.PHONY: own-timing check-clock check-sram-hold check-config-leaves \
-        own-timing-selftest check-clock-selftest check-sram-hold-selftest check-config-leaves-selftest
+.PHONY: own-timing check-clock check-sram-hold check-config-leaves check-reset-reach \
+        own-timing-selftest check-clock-selftest check-sram-hold-selftest check-config-leaves-selftest \
+        check-reset-reach-selftest
 
-own-timing: check-clock check-sram-hold check-config-leaves
+own-timing: check-clock check-sram-hold check-config-leaves check-reset-reach
 
 check-clock: $(ODB) $(TIMING_FILES)
 	@$(TIMING_ENV) LIMITS=$(TIMING_LIMITS) DAMAGE= TIMING_DB=$(ODB) TIMING_SDC=$(FUNC_SDC) \
@@ -60,6 +61,11 @@ check-config-leaves: $(LEAVES_ODB) $(TIMING_FILES)
 	@$(TIMING_ENV) LIMITS=$(TIMING_LIMITS) DAMAGE= TIMING_DB=$(LEAVES_ODB) TIMING_SDC=$(FUNC_SDC) \
 	    TIMING_CORNER=slow TIMING_MODE=func PARASITICS=none REPORT=$(BUILD)/reports/check_config_leaves.rpt \
 	    $(RUN_CHECK) $(TIMING_DIR)/check_config_leaves.tcl $(BUILD)/logs/check_config_leaves.log
+
+check-reset-reach: $(ODB) $(TIMING_FILES)
+	@$(TIMING_ENV) LIMITS=$(TIMING_LIMITS) DAMAGE= TIMING_DB=$(ODB) TIMING_SDC=$(FUNC_SDC) \
+	    TIMING_CORNER=slow TIMING_MODE=func PARASITICS=none REPORT=$(BUILD)/reports/check_reset_reach.rpt \
+	    $(RUN_CHECK) $(TIMING_DIR)/check_reset_reach.tcl $(BUILD)/logs/check_reset_reach.log
 
 # ---- Self-tests -------------------------------------------------------------
 # Each bad input must make its rule fail. A case file names that rule in a
@@ -106,4 +112,7 @@ check-sram-hold-selftest: $(ODB) $(TIMING_FILES)
 check-config-leaves-selftest: $(LEAVES_ODB) $(TIMING_FILES)
 	$(call timing_selftest,$(LEAVES_CASES),check_config_leaves,$(LEAVES_ODB),none)
 
-own-timing-selftest: check-clock-selftest check-sram-hold-selftest check-config-leaves-selftest
+check-reset-reach-selftest: $(ODB) $(TIMING_FILES)
+	$(call timing_selftest,reset_reach,check_reset_reach,$(ODB),none)
+
+own-timing-selftest: check-clock-selftest check-sram-hold-selftest check-config-leaves-selftest check-reset-reach-selftest
