@@ -42,6 +42,11 @@ proc read_constraints {{tree_built 0}} {
     # rebuffering on routed nets failed (RSZ-0075). The flow holds slews to a
     # tighter limit so that such wires are buffered before routing.
     set_max_transition $::flow_max_slew [current_design]
+    # The SDC takes the clear arcs off every register but the stream port
+    # registers, and a register that repair resizes gets them back within the
+    # stage. The reset's fall through such a register reaches only captures
+    # that the SDC drops and scan_out, which only shift mode reads.
+    set_false_path -fall_from [get_ports rst_n] -to [get_ports {scan_out[*]}]
 }
 
 # ---- Sink groups -------------------------------------------------------------

@@ -131,6 +131,20 @@ foreach {side pattern} {east m_axis_* west s_axis_tready} {
     puts "reset branch $side: [dict size $registers] port registers"
 }
 
+# The rest of the tree hangs on a buffer of its own, so that repair_design
+# leaves the reset select with the three branch buffers alone.
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] reset_tree]
+$buffer setLocation $select_x $select_y
+$buffer setPlacementStatus PLACED
+set tree [odb::dbNet_create $block reset_tree]
+foreach iterm [$select_net getITerms] {
+    if {![$iterm isInputSignal] || [string match port_reset_* [[$iterm getInst] getName]]} continue
+    $iterm disconnect
+    $iterm connect $tree
+}
+[$buffer findITerm A] connect $select_net
+[$buffer findITerm X] connect $tree
+
 estimate_parasitics -placement
 repair_design
 
