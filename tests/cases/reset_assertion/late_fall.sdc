@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] ../../../constraints/fmc_enc_func.sdc]
 
-# A reset register that drives rst_n 2.0 ns after the edge, beyond its 0.5 ns
-# budget. The stream outputs must then miss their output budgets in setup.
-set_input_delay {*}$outside -fall -max 2.0 [get_ports rst_n]
+# A reset register that drives rst_n 2.0 ns after the edge, against the 0.5 ns
+# that the interface allows. The stream outputs must then miss their budgets.
+set reset_fall_ns 2.0
+set_max_delay -ignore_clock_latency [expr {7.27 - 0.22 - $reset_fall_ns}] -fall_from [get_ports rst_n] -to $stream_outputs
