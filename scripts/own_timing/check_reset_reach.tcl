@@ -54,7 +54,7 @@ set registers 0
 set unreached {}
 foreach cell [all_registers -edge_triggered] {
     set name [get_full_name $cell]
-    if {$name in $synchronizer_names} continue
+    if {$name in $synchronizer_names || [get_property $cell ref_name] in $sram_masters} continue
     incr registers
     if {![dict exists $reached [[sta::sta_to_db_inst $cell] getName]]} {
         lappend unreached $name
@@ -62,14 +62,14 @@ foreach cell [all_registers -edge_triggered] {
 }
 
 verdict registers_found [expr {$registers > 0}] $registers "at least 1" \
-    "$registers edge-triggered registers besides the synchronizer"
+    "$registers flip-flops besides the synchronizer"
 verdict clear_from_synchronizer [expr {$registers > 0 && ![llength $unreached]}] [llength $unreached] 0 \
     "[llength $unreached] registers whose clear the synchronizer's output does not reach [lrange $unreached 0 4]"
 verdict clear_polarity [expr {![llength $inverted_clears]}] [llength $inverted_clears] 0 \
     "[llength $inverted_clears] clear pins behind an odd number of inverters [lrange $inverted_clears 0 4]"
 
 line ""
-line "Registers besides the synchronizer: $registers"
+line "Flip-flops besides the synchronizer: $registers"
 line "Reset select [$select getName], $tree_cells buffers and inverters below it"
 line "Clear pins reached: [dict size $reached]"
 
