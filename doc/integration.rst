@@ -77,16 +77,25 @@ Ports                                                                    Dir  ``
 ``scan_en``                                                              in   Held at 0       6.0 / 0       sg13g2_buf_4
 ``scan_out[7:0]``                                                        out  6.0 / 0         6.0 / 0       10 fF
 ``test_mode``                                                            in   Held at 0       Held at 1     sg13g2_buf_4
-``rst_n``                                                                in   Asynchronous    Held at 1     sg13g2_buf_4
+``rst_n``                                                                in   See below       Held at 1     sg13g2_buf_4
 ``clk``                                                                  in   7.27 ns period  20 ns period  sg13g2_buf_4
 =======================================================================  ===  ==============  ============  ==============
 
 Both modes use 220 ps setup and 50 ps hold uncertainty and a 5% early and late
 derate on cells and nets. A minimum delay of 0 means that the block is
 hold-clean for input changes from its reference edge on, and that its outputs
-change no earlier than that edge. ``rst_n`` has no budget, because it is
-asynchronous to ``clk``. The block bounds only its own wire from the pin to the
-reset synchronizer, at 2.0 ns.
+change no earlier than that edge.
+
+The release of ``rst_n`` is asynchronous to ``clk`` and has no budget. The
+block bounds its own wire from the pin to the reset synchronizer at 2.0 ns.
+The fall of ``rst_n`` has a budget only for a reset of the encoder alone while
+the stream partners run (section 3). It must then come from a register on
+``clk`` and reach the pin at most 0.5 ns after the block's mean clock arrival.
+The block bounds the fall from the pin through the synchronizer, the reset
+tree and the port registers' clear to each stream output at 6.55 ns (the
+period less the 220 ps setup uncertainty and the 0.5 ns) less that output's
+delay, so that ``m_axis_*`` and ``s_axis_tready`` settle before the partners'
+next edge. The sign-off times this bound at every corner.
 
 Every budget counts from the block's mean clock arrival, not from the ``clk``
 pin. The constraints give each delay against the clock pin of the register
@@ -110,9 +119,17 @@ shift. There is no other clock.
 
 ``rst_n`` is active low and asynchronous. It asserts the reset of every flop at
 once. In the functional mode it is released through the block's two-stage
-synchronizer at the second rising edge of ``clk`` after ``rst_n`` rises, so the
-chip may drive it from any domain. It must stay low for at least 3 cycles of
-``clk`` with the clock running (interface, section 7).
+synchronizer at the second rising edge of ``clk`` after ``rst_n`` rises. It
+must stay low for at least 3 cycles of ``clk`` with the clock running
+(interface, section 7).
+
+A reset that also resets the upstream line buffer and the frame-memory
+controller may come from any domain. A reset of the encoder alone, while both
+partners keep running, must fall from a register on ``clk`` within 0.5 ns of
+the rising edge at the block's mean clock arrival (section 2). The stream
+outputs clear within that cycle, so a later fall would change them inside
+the partners' sampling window. The stream port registers take the reset
+through branches of their own at the synchronizer for this reason.
 
 For test, ``test_mode`` is strapped high for the whole test. This bypasses the
 synchronizer, so ``rst_n`` acts on every flop directly. The tester applies the
@@ -243,7 +260,10 @@ constraints with the clock propagated. The capacitance scale of a corner
 stands in the SPEF's ``*C_UNIT`` line, not in its values. The models are
 written without the assumed input driver (the ports SDC leaves
 ``set_driving_cell`` out when ``::timing_model_view`` is set), because a model
-counts the driver's delay into every arc, the clock port's included. Release
+counts the driver's delay into every arc, the clock port's included. The
+functional constraints hold ``scan_en`` and ``scan_in`` constant, so the
+models hold no arcs at ``scan_en`` and ``scan_in``; in shift mode the chip
+meets their budgets of section 2 at the pins. Release
 1.3 and earlier wrote them after ``set_drive 0``, which does not take a
 driving cell off. In a trial on release 1.3's A0 the fast model with the
 driver gave a minimum clock insertion of 0.759 ns (0.739 ns without), a

@@ -141,26 +141,30 @@ A frame closed early gives exactly its complete blocks, in the same order, and t
 next frame's first code carries ``m_axis_tuser``. The code stream runs up to two
 block rows behind the pixel stream, and so across frame starts, and every frame
 uses the geometry it started with. ``m_axis_tready`` may stay low for any time,
-for example during the frame memory's refresh.
+for example during the frame memory's refresh. While ``m_axis_tready`` is
+high, a backlog leaves at two codes every four cycles.
 
 6 Backpressure
 ==============
 
 ``s_axis_tready`` is driven from a flop. It is low during reset and until the
-first edge after the release (section 7), and otherwise high unless one of these holds at the
-preceding edge:
+first edge after the release (section 7), and otherwise the flop loads 1 at
+each edge E+1, unless one of these holds after edge E, with the transfers,
+staging reads and frame ends of edge E counted:
 
 - a staging pair (one for the even blocks, one for the odd) has fewer than 2
   free entries, counting every block that has completed at the input and has not
   yet been read out for the code stream (each pair has 256 entries);
 - five or more frames are outstanding, a frame being outstanding from its start
-  until its last code has been read out for the code stream.
+  until the drain ends it. The drain ends a frame at the latest of: one edge
+  after the staging read of its last code, two edges after the frame closes,
+  and two edges after it ends the frame before.
 
 The frame limit keeps the encoder's frame descriptor queue (8 entries) from
 overflowing with small or cut frames. Both limits leave room for the beats that
 are transferred while the registered ``s_axis_tready`` falls. At full width a
-drained staging pair absorbs a stall of ``m_axis_tready`` of about 3,800 clock
-cycles before the pixel stream is held. Apart from these two rules the encoder
+drained staging pair absorbs a stall of ``m_axis_tready`` of at least 3,800
+clock cycles before the pixel stream is held. Apart from these two rules the encoder
 never holds the pixel stream back: a block row, a frame start or a register
 write needs no wait.
 
@@ -171,6 +175,14 @@ write needs no wait.
 reset is released by a two-stage synchronizer at the second rising edge of
 ``clk`` after ``rst_n`` rises; ``test_mode`` high bypasses the synchronizer.
 ``rst_n`` must stay low for at least 3 cycles of ``clk`` with the clock running.
+
+A reset that also resets the upstream line buffer and the frame-memory
+controller may fall at any time. For a reset of the encoder alone, while both
+stream partners keep running, ``rst_n`` must fall from a register on ``clk``
+at most 0.5 ns after a rising edge, counted from the encoder's mean clock
+arrival (*Tamarisk-FMC encoder: integration notes*, section 2). The stream
+outputs then settle within their output budgets before the next edge, so the
+partners never sample them while they change.
 
 While ``rst_n`` is low, and until the release, ``s_axis_tready``,
 ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast`` and ``scan_out`` are low
@@ -209,5 +221,6 @@ Edges are counted from the rising edge that transfers a block's last pixel beat
 (edge 0). The block's code is written to staging at edge 11. With the code
 stream idle (every earlier code already transferred and ``m_axis_tready`` high),
 ``m_axis_tvalid`` for the code rises at edge 14, three edges after the staging
-write. The latency from the last beat to the staging write is therefore 11
+write, or four edges after the drain ends the frame before it (section 6),
+whichever is later. The latency from the last beat to the staging write is therefore 11
 cycles, within the limit of 12.

@@ -48,7 +48,7 @@ Blocks                            one every 8 cycles on average          16 pixe
 Compression                       384 to 128 bits (3:1)                  Section 4.7
 Latency, last beat to staging     11 cycles (limit 12)                   Section 5
 Trials a lane                     ``DPCM_STEPS`` + 2 (4 at 2 steps)      Section 4
-Size, synthesized at 2 steps      40,401 standard cells and 8 SRAMs      Section 1.2
+Size, synthesized at 2 steps      40,937 standard cells and 8 SRAMs      Section 1.2
 ================================  =====================================  =========================
 
 The area parameter ``DPCM_STEPS`` (2 to 6) sets the number of DPCM quantizer
@@ -60,19 +60,18 @@ and the size that follows from it is given in section 1.2.
 --------
 
 The planned size is the measured size of the full design. At ``DPCM_STEPS`` = 2
-the flow's synthesis gives 40,401 standard cells and the eight SRAMs (run s1,
-``make -j3 size``).
-This is the netlist of run r14, whose sign-off reads the same 40,401 as
-``synth_cells``. The requirements' estimate of about 31,000 instances (27,000
-to 35,000 over the accepted settings) is not reached by any setting and is
-replaced by these figures. Cells are counted as the flow's synthesis report
-counts them: every mapped cell, including the inverters that ABC inserts, the
-clock gates and the two tie cells, with the SRAMs counted apart. ABC inserts no
-buffers. The report's ``cells`` line (40,409) includes the SRAMs.
+the flow's synthesis gives 40,937 standard cells and the eight SRAMs, the
+``synth_cells`` figure of release 1.7's A0 sign-off. The requirements'
+estimate of about 31,000 instances (27,000 to 35,000 over the accepted
+settings) is not reached by any setting and is replaced by these figures.
+Cells are counted as the flow's synthesis report counts them: every mapped
+cell, including the inverters that ABC inserts, the clock gates and the two
+tie cells, with the SRAMs counted apart. ABC inserts no buffers.
 
-The synthesized size at each accepted setting is given below (run s1, flat
-synthesis by the flow). A step adds 6,714 cells on average over both lanes,
-about 3,360 a lane.
+The tables below are run s1's (``make -j3 size``, flat synthesis by the
+flow), made on the RTL of run r14, which registered the winner in the selector
+and gave 536 cells fewer at 2 steps. A step adds 6,714 cells on average over
+both lanes, about 3,360 a lane.
 
 ==========  ==============  =====  =====
 DPCM_STEPS  Standard cells  Added  Flops
@@ -386,7 +385,11 @@ packer's code at T+9.
 From the staging write to the code stream, the drain issues the SRAM read at the
 next edge, the read data is captured beside the SRAM one edge later, and the
 output register loads one edge after that. With the code stream idle,
-``m_axis_tvalid`` rises three edges after the staging write (T+14).
+``m_axis_tvalid`` rises three edges after the staging write (T+14), or four
+edges after the drain ends the frame before (*Tamarisk-FMC encoder:
+interface*, section 6), whichever is later. The drain takes two cycles to end
+every frame, one with no code included, and a frame's first code is read from
+staging two edges after the end of the frame before.
 
 6 Memories
 ==========
@@ -415,7 +418,7 @@ once every 8 cycles and read by the drain. A write has priority and a read waits
 one cycle. The drain takes the codes of a frame in raster order, which alternates
 between the pairs, starting at the north pair. Two block rows of a 1920-pixel
 frame fill 240 entries of a pair, written over 3,840 cycles at full rate, so a
-drained pair absorbs a stall of ``m_axis_tready`` of about 3,800 cycles (28 us)
+drained pair absorbs a stall of ``m_axis_tready`` of at least 3,800 cycles (28 us)
 before the input is held.
 
 The drain learns each frame's geometry from a frame descriptor queue written by
@@ -445,7 +448,12 @@ two-stage synchronizer; ``test_mode`` bypasses the synchronizer. Every flop,
 data flops included, has the reset, since every IHP SG13G2 flop has a reset pin.
 The minimum reset length is 3 clock cycles: the asynchronous assertion clears
 every flop at once, and the two synchronizer stages and the first edge of every
-clock gate need the clock running for the release.
+clock gate need the clock running for the release. The 132 registers that
+drive the stream outputs take the reset through two branches of their own
+from the synchronizer's select, one to the east edge and one to the west,
+and the rest of the tree hangs on a third buffer there. A reset of the
+encoder alone then clears ``m_axis_*`` and ``s_axis_tready`` within the cycle
+in which ``rst_n`` falls (section 10).
 
 Clock gating has two levels. A unit gate for each lane, the line-buffer
 captures, the staging and the configuration registers is instantiated in RTL
@@ -545,8 +553,30 @@ input delay and ``s_axis_tready`` 2.9 ns output delay. Code stream outputs have
 0. All port delays count from the mean clock arrival. The stream ports are
 registered at the port, and the port registers sit on balanced branches within
 300 ps of the mean arrival. In shift mode the scan ports have 6 ns input and
-output delay. No multicycle or false path is planned beyond the reset
-synchronizer's input and the static ``test_mode``.
+output delay. ``test_mode`` is static in each mode. The only other exceptions
+are those of ``rst_n``, listed below with their reasons.
+
+==============================================  ===========================================================
+Exception                                       Reason
+==============================================  ===========================================================
+2.0 ns from ``rst_n`` to the synchronizer,      The release may come from any domain and the synchronizer
+no hold                                         resolves it, so only the wire is bounded
+6.55 ns less the output delay, from the fall    A reset of the encoder alone falls at most 0.5 ns after the
+of ``rst_n`` to every stream output             mean arrival, so the outputs must settle within the period
+                                                less the setup uncertainty, that 0.5 ns and their own budget
+Clear arcs off every flip-flop but the 132      The timer traces the fall only where it reaches an output.
+port registers and ``stage_second``             Every other flip-flop is held clear from then until the
+                                                release, which ``make check-reset-reach`` shows in the
+                                                layout, so what it does in that cycle is never used
+False path from the fall of ``rst_n`` to        The same holds for what the port registers' clear reaches:
+register data pins, clock-gate enables and      the registers are held clear, the clock gates drive only
+SRAM inputs                                     registers, and the memories are never read before they are
+                                                written after reset, so a word corrupted in that cycle is
+                                                one more stale word
+False path through a clocked fall of            ``stage_second`` loads ``stage_first``, whose input is tied
+``stage_second``                                to 1 and which is cleared with it, so it is 1 whenever
+                                                ``stage_second`` is 1 and a clocked fall never happens
+==============================================  ===========================================================
 
 Insertion delay is at most 2.7 ns and skew at most 0.6 ns, over every register
 and SRAM clock pin at the slow corner with extracted parasitics and the 5% late
@@ -578,14 +608,14 @@ the geometry registers. The change is 8 flops with their hold multiplexers, a
 small decode and one saturating subtractor on each lane's palette error, made
 by a script on the routed A0 database. The RTL change is a patch in ``eco/``
 that make applies to a copy of ``rtl/``, so that A0's RTL and scripts stay as
-they are and A0 is always rebuilt first. No B0 database has been built yet.
+they are and A0 is always rebuilt first. The README's targets table gives the
+sign-off state and figures of each release's B0.
 
-The database figures below (clock leaves, scan chains) come from run r14. Its
-RTL registered the winner in the selector, whereas the A0 RTL now registers
-one-hot select bits in each lane's packer, one set for each code slice, and the
-selector's result reaches the packers unregistered. These figures must be taken
-again from the rebuilt A0 database, and until then they are r14 figures only.
-The ECO script finds every object by query, never by the names given here.
+The clock-leaf and scan-chain figures below come from run r14, whose RTL
+registered the winner in the selector. The A0 RTL now registers one-hot
+select bits in each lane's packer, so the leaves and chains of a later A0
+database differ in detail. The ECO script finds every object by query, never
+by the names given here.
 
 11.1 PALETTE_BIAS register
 --------------------------
@@ -829,12 +859,15 @@ not change, and the check that holds each, are listed below.
 ==============  ======================================================================================
 Frozen item     Held by
 ==============  ======================================================================================
-SRAM placement  The ECO disturbance check: location and orientation of the eight macros against A0
-Power grid      ``[frozen]`` layers TopMetal1 and TopVia1; the ECO disturbance check for the Metal1
-                rails, the Metal5 macro straps and the power vias on Via1 to Via4
-Clock tree      ``[frozen]`` ``clock_tree``; only the two leaves of section 11.1 differ, by their new sinks
-Pins            ``[frozen]`` ``ports``, ``pins`` and ``pin_order``
+SRAM placement  ``make check-eco-frozen``: name, place, orientation and status of the eight macros
+                against A0's final database
+Power grid      ``make check-eco-frozen``: every supply wire and via, from the TopMetal1 straps to the
+                Metal1 rails, against A0's final database
+Clock tree      ``[frozen]`` ``clock_tree``, except ``u_config.palette_bias*``: the eight flops are new
+                sinks of two of A0's leaves (section 11.1), which keep their cells and places
+Pins            ``[frozen]`` ``pins`` and ``pin_order``
 Outline         ``[frozen]`` ``outline``
+ECO cells       The sign-off's ``eco_cells`` goal, ``cells_added`` + ``cells_moved`` at most 300
 ==============  ======================================================================================
 
 11.5 Verification of B0
@@ -873,15 +906,17 @@ from ``build/fmc_enc_b0``, and adds the ``[frozen]`` table given below.
 ==========  ======================================================================================
 Key         Value
 ==========  ======================================================================================
-``start``   A0's final database, ``build/fmc_enc/6_final.odb``
-``keep``    ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree``
-``layers``  TopMetal1 and TopVia1, which carry only the power grid
-``except``  The two leaves that the ECO script chose (section 11.1), by name, because they gain the
-            flops as sinks; make passes the names from the script's report as ``[vars]``
+``start``   A0's final database, ``build/fmc_enc/6_final.odb`` (``[vars]`` ``start``)
+``keep``    ``pins``, ``pin_order``, ``outline``, ``clock_tree``
+``except``  ``u_config.palette_bias*``, the eight new flops, which join two of A0's clock leaves as
+            sinks, with that reason
 ==========  ======================================================================================
+
+The table has no ``layers`` key. The supply wires and vias are held by
+``make check-eco-frozen`` instead (section 11.4).
 
 The project's own scripts run on B0 as on A0: the scan shift through every
 chain, the four-state reset run, clock insertion and skew, idle power and the
-configuration leaves (at most eight sinks each). The ECO disturbance check
-adds the count of section 11.4, the SRAM placement, and the supply wires and
-vias below TopVia1.
+configuration leaves (at most eight sinks each). ``make check-eco-frozen``
+adds the SRAM placement and every supply wire and via, and the ECO and
+closing stages hold the count of section 11.4.

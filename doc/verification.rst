@@ -473,17 +473,25 @@ signoff/fmc_enc_b0.toml --only faults``).
 
 The bench does not cover the following.
 
-- Coverage, mutants and gate-level runs of B0. Only the bench check of
-  section 4.1 has been run on B0's RTL.
 - In B0, A0's runs ``small``, ``early_close``, ``descriptor``, ``config`` and
   ``reset``. ``config`` writes 0x55 to index 2, so its A0 codes do not hold
   for B0.
 - ``DPCM_STEPS`` other than 2. The model takes the setting as a parameter, but
   no vectors are generated for other values.
-- Scan shift and capture, ``test_mode`` and the reset synchronizer bypass. The
-  scan shift simulation that is planned for them is not written yet.
-- Unknown values. Verilator simulates two states; the four-state run after
-  reset that is planned for them is not written yet.
+- Scan shift and capture, ``test_mode`` and the reset synchronizer bypass.
+  These run outside the bench, in the scan shift simulation of the final
+  netlist (``make check-scan-shift``), which shifts through every chain with a
+  few capture cycles between.
+- Unknown values. Verilator simulates two states. The four-state run after
+  reset (``make check-four-state``, Icarus) covers the control outputs only.
+- When in its cycle a reset of the encoder alone clears the stream outputs.
+  The bench's zero-delay simulation changes them at once, so only the
+  sign-off's timing of the fall of ``rst_n`` holds it (specification, section
+  10). The copy of A0's sign-off configuration in ``tests/cases/reset_assertion``
+  lets ``rst_n`` fall 2.0 ns after the edge, and its timing must fail.
+- Reads of a memory word before it is written after reset. No assertion
+  checks it; the ``reset`` run's codes after a reset in mid-traffic are the
+  only evidence, and the reset's false path to the SRAM inputs rests on it.
 - Frames taller than 16 lines at full width, and any frame of more than 4,000
   beats in the random runs, are only run cut early. Complete frames up to 2,046
   lines are run at width 16 only.
