@@ -91,7 +91,7 @@ The project needs the installed `signoff` command (the sign-off), Yosys with
 | `make gds` | Clock tree, global and detailed routing with up to four repair rounds on the extracted wires (sizing only from the third), up to three closing rounds on the routed database (each extracted in a session of its own), fill and GDS |
 | `make views` | Hand-off views in `build/fmc_enc/views`: GDS, netlist, LEF, SPEF and a timing model for each corner, SDC for each mode |
 | `make signoff` | A0 from a clean build folder, `signoff run --record` and the own checks, then B0 by `make b0-signoff` |
-| `make check-clock`, `check-sram-hold`, `check-config-leaves` | Own timing checks on the final database (`mk/own_timing.mk`) |
+| `make check-clock`, `check-sram-hold`, `check-config-leaves`, `check-reset-reach` | Own timing checks on the final database (`mk/own_timing.mk`); the last walks the reset tree and fails if a flip-flop's clear is not on it |
 | `make check-scan-shift`, `check-idle-power`, `check-four-state` | Own simulations: scan shift through all chains, idle power, four-state reset (`mk/`) |
 | `make b0-src`, `b0-function` | Stepping B0's sources: A0's RTL, bench and model with the patches in `eco/` applied to a copy, and its function checks |
 | `make b0-gds`, `b0-signoff` | ECO-1 on A0's final database into `build/fmc_enc_b0` (`mk/eco.mk`), the closing rounds within the ECO's allowance, its views, sign-off and own checks |
