@@ -117,7 +117,7 @@ foreach {side pattern} {east m_axis_* west s_axis_tready} {
         }
         dict set registers [$driver getName] $driver
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] port_reset_$side]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] port_reset_buffer_$side]
     $buffer setLocation $select_x $select_y
     $buffer setPlacementStatus PLACED
     set branch [odb::dbNet_create $block port_reset_$side]
@@ -132,13 +132,15 @@ foreach {side pattern} {east m_axis_* west s_axis_tready} {
 }
 
 # The rest of the tree hangs on a buffer of its own, so that repair_design
-# leaves the reset select with the three branch buffers alone.
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] reset_tree]
+# leaves the reset select with the three branch buffers alone. No net is
+# named like an instance, because the SPEF reader takes a node of such a net
+# for a pin of the instance.
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] reset_tree_buffer]
 $buffer setLocation $select_x $select_y
 $buffer setPlacementStatus PLACED
 set tree [odb::dbNet_create $block reset_tree]
 foreach iterm [$select_net getITerms] {
-    if {![$iterm isInputSignal] || [string match port_reset_* [[$iterm getInst] getName]]} continue
+    if {![$iterm isInputSignal] || [string match port_reset_buffer_* [[$iterm getInst] getName]]} continue
     $iterm disconnect
     $iterm connect $tree
 }
