@@ -83,7 +83,7 @@ check-eco-frozen-selftest:
 # ---- Stepping B0 ---------------------------------------------------------------
 # B0 is built from A0's final database: the patched sources first, then the
 # ECO build folder with its own synthesis, the ECO stage, fill, GDS and views.
-.PHONY: b0-gds b0-signoff
+.PHONY: b0-gds b0-signoff b0-checks
 
 B0_START ?= build/fmc_enc/6_final.odb
 B0_MAKE   = $(MAKE) BUILD=$(B0_BUILD) ECO_START=$(B0_START) RTL="$$(ls $(B0_SRC)/rtl/*.sv | tr '\n' ' ')" \
@@ -96,10 +96,14 @@ b0-gds:
 	$(MAKE) b0-src
 	$(B0_MAKE) gds views
 
-# The sign-off's frozen table starts from B0_START.
+# The sign-off's frozen table starts from B0_START. b0-checks runs B0's own
+# checks alone, for example beside a sign-off run.
 b0-signoff: b0-gds
 	@status=0; \
 	$(SIGNOFF) run $(B0_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/fmc_enc_b0 --record \
 	    -D build=$(B0_BUILD) -D start=$(B0_START) || status=1; \
-	$(B0_MAKE) -k $(OWN_CHECKS) check-eco-frozen check-eco-frozen-selftest || status=1; \
+	$(MAKE) b0-checks || status=1; \
 	exit $$status
+
+b0-checks:
+	$(B0_MAKE) -k $(OWN_CHECKS) check-eco-frozen check-eco-frozen-selftest
