@@ -24,17 +24,17 @@ fmc_enc_b0,bench_busy_start_ns,221.736
 fmc_enc_b0,bench_cycles_per_block,8
 fmc_enc_b0,bench_idle_end_ns,337946
 fmc_enc_b0,bench_idle_start_ns,335445
-fmc_enc_b0,cell_area_um2,938380
+fmc_enc_b0,cell_area_um2,939416
 fmc_enc_b0,core_area_um2,3.07796e+06
 fmc_enc_b0,die_area_um2,3.18786e+06
-fmc_enc_b0,eco_cells,281
-fmc_enc_b0,excepted_endpoints,6
-fmc_enc_b0,exceptions,8
-fmc_enc_b0,hold_slack_ns,0.080914
-fmc_enc_b0,max_delays_ns,2
+fmc_enc_b0,eco_cells,274
+fmc_enc_b0,excepted_endpoints,1489
+fmc_enc_b0,exceptions,12
+fmc_enc_b0,hold_slack_ns,0.080857
+fmc_enc_b0,max_delays_ns,8.55
 fmc_enc_b0,period_ns,7.27
-fmc_enc_b0,power_mw,56.2388
-fmc_enc_b0,setup_slack_ns,0.104312
+fmc_enc_b0,power_mw,56.3031
+fmc_enc_b0,setup_slack_ns,0.100296
 fmc_enc_b0,synth_cells,41135
-fmc_enc_b0,timed_endpoints,44401
-fmc_enc_b0,wire_length_um,3.53508e+06
+fmc_enc_b0,timed_endpoints,44400
+fmc_enc_b0,wire_length_um,3.54214e+06
