@@ -263,7 +263,9 @@ written without the assumed input driver (the ports SDC leaves
 counts the driver's delay into every arc, the clock port's included. The
 functional constraints hold ``scan_en`` and ``scan_in`` constant, so the
 models hold no arcs at ``scan_en`` and ``scan_in``; in shift mode the chip
-meets their budgets of section 2 at the pins. Release
+meets their budgets of section 2 at the pins. The port registers' clear arcs
+give each model a combinational fall arc from ``rst_n`` to every stream
+output, against which the chip can time its reset register (section 3). Release
 1.3 and earlier wrote them after ``set_drive 0``, which does not take a
 driving cell off. In a trial on release 1.3's A0 the fast model with the
 driver gave a minimum clock insertion of 0.759 ns (0.739 ns without), a
@@ -303,9 +305,9 @@ Added logic       None                                  8 ``PALETTE_BIAS`` flops
                                                         index-2 decode and a buffer for each value bit
                                                         beside the input register
 Disturbance       None                                  At most 300 instances added or moved, fill and
-                                                        antenna diodes not counted (release 1.7: 281)
-Timing            Setup +0.008 ns, hold +0.081 ns       Setup +0.104 ns, hold +0.081 ns (release 1.7)
-                  (releases 1.3 to 1.7)
+                                                        antenna diodes not counted (release 1.8: 274)
+Timing            Setup +0.029 ns, hold +0.080 ns       Setup +0.100 ns, hold +0.081 ns (release 1.8)
+                  (release 1.8)
 Scan chains       Eight                                 Eight, with the 8 new flops as one segment in the
                                                         chain that holds ``fmc_config``
 ================  ====================================  ====================================================

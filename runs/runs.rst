@@ -504,3 +504,53 @@ column.
      - clean in both
      - A0 934,953 um2 of cells, 51.69%; B0 281 ECO cells (sign-off count), 51.80%
      - ``r27_release17``; excerpts in ``rel17/``
+   * - t37
+     - Reset branches at the select before repair_design; first SDC form, every register's clear arc on and the fall of ``rst_n`` as a clocked input (ea7b54e)
+     - Placement (4 threads), on release 1.7's global placement
+     - reset fall -0.24 at ``m_axis_tdata[90]`` (placement parasitics)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r28_release18``; place stage 24 min against 2
+   * - t38
+     - Clear arcs on the port registers alone, the fall bounded by set_max_delay, a third buffer for the rest of the tree (497fecd)
+     - Placement (4 threads), on release 1.7's global placement
+     - reset fall +0.01 at ``m_axis_tdata[51]`` (ideal clocks, placement parasitics)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r28_release18``; ``signoff --early`` passes
+   * - pre18
+     - Release 1.7's A0 layout (rebuilt from 6b6f7a5) timed with the new functional SDC
+     - ``signoff run --only timing``
+     - -1.42 (``rst_n`` to ``m_axis_tdata[109]``, 131 of 140 output endpoints)
+     - -
+     - +0.081
+     - -
+     - -
+     - -
+     - ``r28_release18``; path in ``rel18/``
+   * - rel18a
+     - Release run at 497fecd: ``make gds views`` for A0 (8 threads)
+     - Stopped at the end of detailed routing (SPEF nodes of the branch nets read as pins of their buffers)
+     - -0.093 (last repair round)
+     - -
+     - +0.080
+     - 0
+     - -
+     - -
+     - ``r28_release18``
+   * - rel18
+     - Release run: one clean checkout; A0 by ``make gds views`` at 7931cb5 (8 threads), signed off with its own checks at f04d37f; B0 by ``make b0-gds`` there, its sign-off and ``make b0-checks`` side by side
+     - A0 and B0 GDS, views, sign-off and own checks
+     - A0 +0.029 (SIGNOFF PASS); B0 +0.100 (SIGNOFF PASS)
+     - 0 in both
+     - +0.080 / +0.081
+     - 0
+     - clean in both
+     - A0 936,042 um2 of cells, 51.73%; B0 274 ECO cells (sign-off count), 51.84%
+     - ``r28_release18``; excerpts in ``rel18/``

@@ -8,53 +8,57 @@ block in IHP SG13G2 with eight kit SRAMs: four 256x48 line buffers and four
 256x64 staging memories. Stepping A0 is built from the RTL; stepping B0 adds
 ECO-1 (palette preference) on the routed A0 database.
 
-![Routed block, stepping B0, release 1.7](runs/rel17/fmc_enc_b0_routed.png)
+![Routed block, stepping B0, release 1.8](runs/rel18/fmc_enc_b0_routed.png)
 
-Both steppings are **signed off**. Release 1.7 is commit e6afb90
-(`runs/r27_release17.rst`). One clean checkout of commit 607ddac took release
-1.6's A0 build folder (A0 built at d62f928; its closing stage rebuilt
-bit-identical at b9f742a; no A0 stage input differs at 607ddac), signed A0
-off again and made B0 with `make b0-signoff`. B0's first sign-off found every
-check passing and failed only the stale pending row of B0's setup, which
-commit 17e78ea removed; the checkout was moved forward for B0's sign-off,
-its `--release` run (after the new figures were recorded, commit e6afb90),
-and A0's own checks and `--release` run. A0: SIGNOFF PASS with 30 checks
-passed, `--release` SIGNOFF PASS with 31; every own check passes (setup
-+0.008 ns, hold +0.081 ns, idle power 13.82% against 15%). A0 is the same
-database as in releases 1.3 to 1.6. B0: SIGNOFF PASS with 31 checks passed
-and `--release` SIGNOFF PASS with 32, setup +0.104 ns, hold +0.081 ns, 281
-ECO cells of the 300 allowed; every own check passes. B0's ECO of release 1.7
-drives each bias flop's Q only into its repeater, keeps A0's antenna diodes
-with the comparators' gates, moves seven of A0's inverters beside the bias
-units and then shortens the new cells' wires with the detailed placement
-optimizer (`runs/r25_b0_bias_places.rst`).
+Release 1.8 is commit 94a1059 (`runs/r28_release18.rst`). It times the
+reset's fall at the stream ports: for a reset of the encoder alone, `rst_n`
+falls from a register on `clk` at most 0.5 ns after the edge (interface,
+section 7), and the sign-off bounds the fall through the synchronizer, the
+reset tree and the port registers' clear to each stream output within that
+output's budget. The port registers take the reset through branches of their
+own. A0 was built in one clean checkout from commit 7931cb5 (its stages'
+inputs are those of f04d37f) and B0 made from it by `make b0-gds` and signed
+off there. A0: SIGNOFF PASS with 29 checks passed (lock not applicable in
+that checkout; `signoff lock` passes in the project), setup +0.029 ns, hold
++0.080 ns, the reset's fall +0.332 ns at the slow corner; every own check
+passes (idle power 13.88% against 15%). B0: SIGNOFF PASS with 30 checks passed, setup +0.100 ns,
+hold +0.081 ns, the reset's fall +0.332 ns, 274 ECO cells of the 300 allowed
+(262 added, 12 moved); every own check passes (idle power 13.86%). A0's
+`signoff run --release` passed (30 checks) once its figures were recorded;
+B0's `--release` run has not been made for this release.
 
 ## Targets and results
 
 The sign-off figures come from `signoff run` on each database, the others from
-the project's own checks (`mk/`). Both steppings are release 1.7 (see above);
-B0 of release 1.6 is kept for comparison. `runs/signoff.csv` holds release
-1.7's recorded figures.
+the project's own checks (`mk/`). Release 1.7's columns are kept for
+comparison. `runs/signoff.csv` holds release 1.8's recorded figures.
 
-| Target | Limit | A0, release 1.7 | B0, release 1.7 | B0, release 1.6 |
-|---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | pass (+0.008 ns) | pass (+0.104 ns) | -0.054 ns, 6 endpoints |
-| Hold, every mode and corner | slack >= 0 | pass (+0.081 ns) | pass (+0.081 ns) | pass (+0.081 ns) |
-| Slew, capacitance, fanout, port buffers | Liberty limits | pass | pass | pass |
-| DRC, LVS, antennas, routing | clean | pass | pass | pass |
-| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 281 cells (sign-off count) | pass; 292 cells (sign-off count) |
-| Throughput | 8 cycles a block | 8 | 8 | 8 |
-| Latency, last beat to staging write | 12 cycles | 11 | 11 | 11 |
-| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.328 / 0.478 ns | 2.334 / 0.479 ns | 2.340 / 0.483 ns |
-| Utilization ((cells + SRAMs) / core) | 52% | 51.69% | 51.80% | 51.81% |
-| Idle power | 15% of workload | 13.82% | 13.80% | 13.80% |
-| SRAM input hold, four sessions | slack >= 0 | +0.081 ns | +0.081 ns | +0.081 ns |
-| Configuration leaves | A0: room for ECO-1; B0: its flops on A0's leaves | pass | pass | pass |
-| Scan shift, 8 chains | pass | pass | pass | pass |
-| Four-state reset, control outputs | no X | pass | pass | pass |
-| Bench, coverage, mutants, gate-level simulation, equivalence | pass | pass | pass | pass |
-| Static IR drop, power grid | 3% a rail | pass | pass | pass |
-| SRAM places and supply wires kept (own check) | unchanged | - | pass | pass |
+| Target | Limit | A0, release 1.8 | B0, release 1.8 | A0, release 1.7 | B0, release 1.7 |
+|---|---|---|---|---|---|
+| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | pass (+0.029 ns) | pass (+0.100 ns) | pass (+0.008 ns) | pass (+0.104 ns) |
+| Reset's fall to the stream outputs (0.5 ns budget), slow / typical / fast | slack >= 0 | pass (+0.332 / +1.307 / +1.873 ns) | pass (+0.332 / +1.307 / +1.873 ns) | not timed | not timed |
+| Hold, every mode and corner | slack >= 0 | pass (+0.080 ns) | pass (+0.081 ns) | pass (+0.081 ns) | pass (+0.081 ns) |
+| Slew, capacitance, fanout, port buffers | Liberty limits | pass | pass | pass | pass |
+| DRC, LVS, antennas, routing | clean | pass | pass | pass | pass |
+| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 274 cells (sign-off count) | - | pass; 281 cells (sign-off count) |
+| Throughput | 8 cycles a block | 8 | 8 | 8 | 8 |
+| Latency, last beat to staging write | 12 cycles | 11 | 11 | 11 | 11 |
+| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.364 / 0.508 ns | 2.374 / 0.510 ns | 2.328 / 0.478 ns | 2.334 / 0.479 ns |
+| Utilization ((cells + SRAMs) / core) | 52% | 51.73% | 51.84% | 51.69% | 51.80% |
+| Idle power | 15% of workload | 13.88% | 13.86% | 13.82% | 13.80% |
+| SRAM input hold, four sessions | slack >= 0 | +0.083 ns | +0.082 ns | +0.081 ns | +0.081 ns |
+| Configuration leaves | A0: room for ECO-1; B0: its flops on A0's leaves | pass | pass | pass | pass |
+| Every flip-flop's clear on the reset tree (own check) | all | pass (5,910) | pass (5,918) | - | - |
+| Scan shift, 8 chains | pass | pass (1,510 cycles) | pass (1,526 cycles) | pass | pass |
+| Four-state reset, control outputs | no X | pass | pass | pass | pass |
+| Bench, coverage, mutants, gate-level simulation, equivalence | pass | pass | pass | pass | pass |
+| Static IR drop, power grid | 3% a rail | pass | pass | pass | pass |
+| SRAM places and supply wires kept (own check) | unchanged | - | pass | - | pass |
+
+The reset's fall is bounded at 6.55 ns from the pin less each output's delay;
+its shortest path, 0.66 ns to `s_axis_tready` at the fast corner, is read by
+an own session (`runs/rel18/reset_fall_min.tcl`), not by the sign-off, which
+takes hold off an asynchronous input.
 
 The requirements estimate about 31,000 instances. The design synthesizes to
 40,937 cells at `DPCM_STEPS` = 2 and about 6,700 more for each further step, so
@@ -75,6 +79,7 @@ The releases are listed below.
 | 1.5 | 77a2ba9 (A0 by `make signoff` at b31f8ea, B0 by `make b0-signoff` in the same checkout at 77a2ba9) | The same views of both steppings, B0 with the reworked ECO; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
 | 1.6 | b9f742a (A0 by `make signoff` at d62f928, its closing stage rebuilt bit-identical at b9f742a; B0 by `make b0-signoff` in the same checkout at b9f742a) | The same views of both steppings, B0 with the bias flop's load and A0's inverters placed for the units; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
 | 1.7 | e6afb90 (A0: release 1.6's database, signed off again at 607ddac; B0 by `make b0-signoff` at 607ddac, signed off at e6afb90) | The same views of both steppings, B0 with the placement optimizer on the ECO's cells; both steppings signed off (SIGNOFF PASS, also with `--release`) |
+| 1.8 | 94a1059 (A0 by `make gds views` at 7931cb5 in one clean checkout, signed off at f04d37f; B0 by `make b0-gds` there, signed off at 9a79409) | The same views of both steppings, with the reset's fall timed to the stream outputs, reset branches for the port registers, and timing models that hold the fall arcs from `rst_n`; both steppings signed off (SIGNOFF PASS; A0 also with `--release`) |
 
 ## Building and testing
 
@@ -120,19 +125,23 @@ link to a cache folder.
 
 Nothing is pending in `signoff/pending`.
 
-- B0's setup margin is +0.104 ns and its paths still run through the bias
-  unit (about 2 ns) and the three A0 repeaters that carry the winner past
-  lane 0's packer to lane 1's (`runs/r25_b0_bias_places.rst`). B0 of release
-  1.6, without the placement optimizer, missed by 0.054 ns.
-- A0's setup margin is small (+0.008 ns); the closing stage stops at zero
-  slack (`runs/r19_closing.rst`).
-- Release 1.7 did not build A0 in its own checkout: it took release 1.6's A0
-  build folder, whose stages' inputs are unchanged (`runs/r27_release17.rst`).
+- The sign-off bounds only the late side of the reset's fall. It takes hold
+  off `rst_n`, as it does for every asynchronous input, so the early side
+  (0.66 ns to `s_axis_tready` at the fast corner, against 0.05 ns) is read
+  by an own session, not checked by any run (`runs/r28_release18.rst`).
+- The reset's false path to the SRAM inputs rests on the memories never
+  being read before they are written after reset. No assertion checks that;
+  the bench's `reset` run is the only evidence. The false path through a
+  clocked fall of `stage_second` rests on a written proof (specification,
+  section 10), not on an assertion.
+- B0's setup margin is +0.100 ns, and its paths still run through the bias
+  unit (about 2 ns) and the A0 repeaters that carry the winner past lane 0's
+  packer to lane 1's (`runs/r25_b0_bias_places.rst`). A0's is +0.029 ns; the
+  closing stage stops at zero slack (`runs/r19_closing.rst`).
 - Two guards of the ECO script have not been seen to fail on a bad input: the
   hold multiplexer's form check and the stop when the placement optimizer
   moves a start cell.
-- The timing models of release 1.3 and earlier count the assumed input
-  driver into their arcs (about 20 ps of clock to output at the fast
-  corner), so release 1.4's views replace them. The views have been compared
-  with and without the driver only; no chip-level timing has been run with
-  them.
+- The views have been compared with and without the input driver only; no
+  chip-level timing has been run with them.
+- B0 of release 1.8 has not had a `signoff run --release`; its plain run
+  passed every check. A0's `--release` run passed.
