@@ -213,7 +213,8 @@ The checks made in every run are listed below.
        the reset
      - Interface 7
    * - ``m_axis_tvalid`` rises exactly at edge 14 for a block whose earlier codes were all transferred by edge
-       11, with ``m_axis_tready`` high at edges 1 to 14
+       11, with ``m_axis_tready`` high at edges 1 to 14. The vectors hold no such block that the end of the
+       frame before delays (interface 9).
      - Interface 9
    * - ``s_axis_tready`` is low only where, at one of the two preceding edges, a staging pair can hold 255 or
        more entries or five or more frames can be outstanding
@@ -228,10 +229,9 @@ The hold check counts a block in its pair from the edge of its last beat until
 its code is transferred, and a frame from its start beat until its close and its
 last code have been transferred. These are upper bounds of the interface's
 counts, which end at the read-out from staging, so the check never fails a
-design that follows the rule. A frame is counted for 24 cycles more, because the
-drain's delay in retiring a frame with no codes left is not part of the
-interface. The check cannot show that the input is held early enough; an
-overflow shows instead as wrong codes.
+design that follows the rule. A frame is counted for 24 cycles more, which covers
+the drain's end of a frame (interface 6). The check cannot show that the input is
+held early enough; an overflow shows instead as wrong codes.
 
 3.3 Figures
 -----------
