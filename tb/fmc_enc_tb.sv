@@ -21,8 +21,8 @@ module fmc_enc_tb;
   localparam int FRAMES_HELD_AT      = 5;
 
   // A frame only counts as finished for the hold check this many cycles after
-  // its close and its last code, because the drain's own delay to retire a
-  // descriptor is not part of the interface.
+  // its close and its last code, which covers the drain's end of a frame
+  // (interface section 6).
   localparam int FRAME_RETIRE_SLACK  = 24;
 
   localparam int WATCHDOG_QUIET      = 20000;
