@@ -90,7 +90,8 @@ $(BUILD)/4_place.png: $(KEYS)/4_place_png
 
 # ---- Clock tree to GDS ------------------------------------------------------
 OWN_CHECKS ?= check-four-state check-four-state-selftest own-timing own-timing-selftest \
-              check-scan-shift check-scan-shift-selftest check-idle-power check-idle-power-selftest
+              check-scan-shift check-scan-shift-selftest check-idle-power check-idle-power-selftest \
+              check-antenna-gds check-antenna-gds-selftest
 
 .PHONY: cts global-route route close final gds signoff
 
@@ -234,7 +235,8 @@ clean-flow:
 SIGNOFF     ?= signoff
 CONFIG      ?= signoff/fmc_enc.toml
 SIGNOFF_OUT ?= build/signoff
-TEST_STEPS   = test-model test-vectors test-function ci-flow test-early check-four-state check-four-state-selftest
+TEST_STEPS   = test-model test-vectors test-function ci-flow test-early check-four-state check-four-state-selftest \
+               check-antenna-gds-selftest b0-src b0-src-selftest
 
 .PHONY: test $(TEST_STEPS)
 
@@ -266,6 +268,7 @@ test-early: $(BUILD)/4_place.odb
 
 # ---- Own checks ---------------------------------------------------------------
 include mk/four_state.mk
+include mk/antenna.mk
 include mk/own_timing.mk
 include mk/own_sim.mk
 include mk/size.mk
