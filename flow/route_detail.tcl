@@ -48,7 +48,12 @@ while {1} {
     set stopped [catch {
         repair_design
         set sequence {}
-        if {$round >= $route_sizing_round} { set sequence [list -sequence unbuffer,sizeup,swap] }
+        # The buffer-removal move stopped OpenROAD with a segmentation fault
+        # (rsz::Resizer::stitchTrees, under UnbufferMove::doMove) in round 3
+        # of the first routing with the SRAM diodes; the same round with the
+        # diodes deleted crashed alike, and with sizing and pin swaps alone it
+        # ran to the end (runs/r29_release19.rst).
+        if {$round >= $route_sizing_round} { set sequence [list -sequence sizeup,swap] }
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$sequence
         repair_timing -hold -hold_margin $hold_margin
     } message]
