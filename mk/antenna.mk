@@ -3,10 +3,11 @@
 # ============================================================================
 
 # ---- On the layout ------------------------------------------------------------
-# check_antennas and the sign-off see an SRAM pin only as its LEF states it.
-# This check runs the kit's antenna deck, made strict (run_antenna_gds.sh),
-# on the streamed GDS, SRAMs included. Any item fails. On this design it
-# takes over half an hour.
+# check_antennas sees an SRAM pin only as its LEF states it. This check runs
+# scripts/antenna/antenna_strict.drc, the kit's antenna deck made strict at
+# run time, on the streamed GDS, SRAMs included, and gives each gate's ratio;
+# any item fails. The sign-off's drc check runs the same deck as an own deck
+# (decks.own in signoff/*.toml).
 ANTENNA_GDS     ?= $(BUILD)/6_final.gds
 ANTENNA_TOP     ?= fmc_enc
 ANTENNA_WORK     = $(BUILD)/antenna_gds

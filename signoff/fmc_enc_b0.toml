@@ -21,6 +21,14 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# ---- Decks --------------------------------------------------------------------
+# The drc check also runs the kit's antenna deck made strict at run time
+# (scripts/antenna/antenna_strict.drc): the check_antennas that the antenna
+# check runs sees an SRAM pin only as its LEF states it, and the kit's deck
+# takes a net as protected by a diode or driver that only a higher metal joins.
+[decks]
+own = ["scripts/antenna/antenna_strict.drc"]
+
 # ---- Modes -------------------------------------------------------------------
 [[mode]]
 name = "func"
