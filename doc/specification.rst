@@ -532,6 +532,19 @@ with the code pins at mid-height of the east edge. Clock, reset and scan pins ar
 on the south edge within the corridor, and the clock trunk runs up the corridor.
 Soft blockages keep the placer out of macro channels narrower than 40 um.
 
+Every SRAM signal input has one ``sg13g2_antennanp`` diode beside its pin,
+outside the halo on the pin's side, and every cell input that an SRAM output
+drives has one beside its cell: 2,000 inputs and 448 loads, 2,448 diodes. The
+global-route stage places them after its repairs, so that no repair buffer
+comes between a diode and its pin, and legalizes them with the repaired
+cells. ``check_antennas`` reads an SRAM pin only as its LEF states it, while
+the GDS also holds the macro's own wire and gates behind the pin. The kit's
+antenna deck, changed at run time so that a layer's metal counts wherever no
+diode or driver is joined at that layer
+(``scripts/antenna/antenna_strict.drc``), runs on the final GDS in the
+sign-off's drc check as an own deck and in ``make check-antenna-gds``, which
+gives each failing gate's ratio. Any item fails either.
+
 9 Power grid
 ============
 

@@ -89,7 +89,7 @@ The project needs the installed `signoff` command (the sign-off), Yosys with
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command (CI): model self-test, vector regeneration check, `signoff` function checks (lock, design, bench, coverage, mutants, faults), the flow through placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make test` | The test command (CI): model self-test, vector regeneration check, `signoff` function checks (lock, design, bench, coverage, mutants, faults), the flow through placement with the floorplan check, `signoff run --early` on the placed database, the four-state check and its self-test, the antenna deck's self-test, and B0's patched sources (`b0-src`) with their self-test |
 | `make place` | Synthesis, floorplan, power grid, global and detailed placement into `build/fmc_enc` |
 | `make check-floorplan` | The floorplan and scan rules on the placed database |
 | `make check-floorplan-selftest` | Each floorplan rule on its bad input in `tests/cases/floorplan` |
@@ -98,7 +98,8 @@ The project needs the installed `signoff` command (the sign-off), Yosys with
 | `make signoff` | A0 from a clean build folder, `signoff run --record` and the own checks, then B0 by `make b0-signoff` |
 | `make check-clock`, `check-sram-hold`, `check-config-leaves`, `check-reset-reach` | Own timing checks on the final database (`mk/own_timing.mk`); the last walks the reset tree and fails if a flip-flop's clear is not on it |
 | `make check-scan-shift`, `check-idle-power`, `check-four-state` | Own simulations: scan shift through all chains, idle power, four-state reset (`mk/`) |
-| `make b0-src`, `b0-function` | Stepping B0's sources: A0's RTL, bench and model with the patches in `eco/` applied to a copy, and its function checks |
+| `make check-antenna-gds` | The kit's antenna deck, made strict (`scripts/antenna/antenna_strict.drc`), on the final GDS with the SRAMs' own metal and gates; gives each failing gate's ratio and fails on any item (`mk/antenna.mk`). The sign-off's drc check runs the same deck |
+| `make b0-src`, `b0-function` | Stepping B0's sources: A0's RTL, bench and model with the patches in `eco/` applied to a copy (a hunk may need fuzz only where `eco/fuzz_allowed` lists it), and its function checks |
 | `make b0-gds`, `b0-signoff`, `b0-checks` | ECO-1 on A0's final database into `build/fmc_enc_b0` (`mk/eco.mk`), the closing rounds within the ECO's allowance, its views, sign-off and own checks; `b0-checks` runs the own checks alone |
 | `make check-eco-frozen` | SRAM places and every supply wire and via of B0 against A0's database |
 | `make size` | Synthesized cells by unit and by `DPCM_STEPS` (run s1) |
