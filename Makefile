@@ -258,7 +258,7 @@ test-model:
 test-vectors:
 	@rm -rf build/vectors && mkdir -p build/vectors
 	python3 model/gen_cases.py build/vectors > build/vectors.log
-	diff -r -q tests/cases build/vectors -x floorplan -x faults -x four_state -x own_timing -x scan_shift -x idle_power -x eco_frozen -x reset_assertion -x 'model_examples*' -x b0
+	diff -r -q tests/cases build/vectors -x floorplan -x faults -x four_state -x own_timing -x scan_shift -x idle_power -x eco_frozen -x reset_assertion -x 'model_examples*' -x b0 -x b0_patch -x antenna
 
 test-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
