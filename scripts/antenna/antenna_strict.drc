@@ -9,7 +9,9 @@
 # check_antennas does not see. Nothing of the kit is kept in the repository.
 # Inputs: $input (GDS), $top_cell, $report; optional $threads, $log.
 decks = File.join(ENV.fetch('PDK_ROOT'), 'ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks')
-text = File.read(File.join(decks, 'antenna.drc'))
+# The deck holds non-ASCII text, and a shell without a locale reads files as
+# US-ASCII.
+text = File.read(File.join(decks, 'antenna.drc'), encoding: 'UTF-8')
 edits = [
   ["area(d) > 0.16 ? 1 : 0", "0"],
   ["{ var =>", "{ \"d\" => diode, var =>"],
