@@ -299,7 +299,10 @@ if {$disturbance > $eco_cell_limit} { error "closing: the ECO's own database has
 set rows [list [list 0 $setup $hold 0 0 0 0 0 $disturbance]]
 set best [list 0 $setup]
 puts [format "closing round 0: setup %.3f ns, hold %.3f ns" $setup $hold]
-for {set round 1} {$setup < 0 && $round <= $close_rounds} {incr round} {
+# Rounds go on until one is kept with setup met: a round can meet setup and
+# still not be kept for its hold (release 1.9's first A0 closing round,
+# +0.046 ns with hold at 0.079 ns against 0.080 ns).
+for {set round 1} {[lindex $best 1] < 0 && $round <= $close_rounds} {incr round} {
     set counts [close_round $round]
     set disturbance [eco_disturbance]
     save_stage 5_3_close_round$round
@@ -324,3 +327,6 @@ close $handle
 puts [exec cat $reports/5_3_close.rpt]
 set source [expr {$kept == 0 ? "$build/5_2_route.odb" : "$build/5_3_close_round$kept.odb"}]
 file copy -force $source $build/5_3_close.odb
+# The copy keeps its source's time, which can be older than the stage's key,
+# and make would then run the stage again.
+file mtime $build/5_3_close.odb [clock seconds]
