@@ -20,8 +20,17 @@ foreach {layer adjustment} $route_adjustments {
 # check_antennas passed. Every SRAM signal input gets one sg13g2_antennanp
 # beside its pin, outside the halo on the pin's side, and every cell input
 # that an SRAM output drives gets one beside its cell. They are placed after
-# the repairs, so that no buffer comes between a diode and its pin, and
-# legalized with the repaired cells.
+# the repairs, so that no buffer comes between a diode and its pin.
+#
+# A diode protects a layer only where that layer joins it. In release 1.9's
+# first routing, the diode of L3's A_ADDR[1] stood 3.4 um beside the Metal2
+# trunk into the pin, the router joined it through a Metal3 jog, and the
+# trunk's 167 um of Metal2 read a ratio of 206.6. So the diode of an input
+# that logic drives is locked in the nearest row outside the halo where its
+# pin A, which spans the cell's second and third Metal2 tracks, lies under
+# the two tracks beside the SRAM pin; later diodes take the next rows out.
+# Inputs held by a tie cell, which stands within a few um, and the loads'
+# diodes are placed beside their pin or cell and legalized with the rest.
 proc place_macro_diodes {report} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -30,9 +39,22 @@ proc place_macro_diodes {report} {
     set width [$master getWidth]
     set height [$master getHeight]
     set halo [expr {round($::macro_halo * $dbu)}]
+    set ties [list [lindex $::tie_high 0] [lindex $::tie_low 0]]
+
+    # Rows by their y, with the orientation and site width of each.
+    set row_orient [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] row_x row_y
+        dict set row_orient $row_y [$row getOrient]
+        set site [[$row getSite] getWidth]
+    }
+    set row_ys [lsort -integer [dict keys $row_orient]]
+
     set count 0
     set inputs 0
+    set aligned 0
     set loads 0
+    set taken [dict create]
     foreach sram [$block getInsts] {
         if {![[$sram getMaster] isBlock]} continue
         set box [$sram getBBox]
@@ -40,31 +62,63 @@ proc place_macro_diodes {report} {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             set type [[$iterm getMTerm] getIoType]
+            set places {}
             if {$type eq "INPUT"} {
                 lassign [$iterm getAvgXY] found x y
                 if {!$found} { error "no pin shape on [$sram getName]/[[$iterm getMTerm] getName]" }
                 set below [expr {$y - [$box yMin] < [$box yMax] - $y}]
-                set places [list [list [expr {$x - $width / 2}] \
-                    [expr {$below ? [$box yMin] - $halo - $height : [$box yMax] + $halo}]]]
+                set tied 0
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $ties} { set tied 1 }
+                }
                 incr inputs
+                if {$tied} {
+                    lappend places [list [expr {$x - $width / 2}] \
+                        [expr {$below ? [$box yMin] - $halo - $height : [$box yMax] + $halo}] PLACED]
+                } else {
+                    # Rows outward from the halo on the pin's side.
+                    if {$below} {
+                        set rows [lsort -integer -decreasing [lmap row_y $row_ys {
+                            expr {$row_y + $height <= [$box yMin] - $halo ? $row_y : [continue]} }]]
+                    } else {
+                        set rows [lmap row_y $row_ys { expr {$row_y >= [$box yMax] + $halo ? $row_y : [continue]} }]
+                    }
+                    set origin [expr {($x / $site) * $site - $site}]
+                    set placed 0
+                    foreach row_y [lrange $rows 0 11] {
+                        set free 1
+                        foreach span [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] {
+                            lassign $span start end
+                            if {$origin < $end && $origin + $width > $start} { set free 0; break }
+                        }
+                        if {!$free} continue
+                        dict lappend taken $row_y [list $origin [expr {$origin + $width}]]
+                        lappend places [list $origin $row_y LOCKED [dict get $row_orient $row_y]]
+                        set placed 1
+                        incr aligned
+                        break
+                    }
+                    if {!$placed} { error "no free place in 12 rows for the diode of [$sram getName]/[[$iterm getMTerm] getName]" }
+                }
             } elseif {$type eq "OUTPUT"} {
-                set places {}
                 foreach load [$net getITerms] {
                     if {![$load isInputSignal] || [[$load getInst] getMaster] eq $master} continue
                     if {[[[$load getInst] getMaster] isBlock]} { error "[$net getName] joins two SRAMs" }
                     lassign [[$load getInst] getLocation] x y
-                    lappend places [list [expr {$x + [[[$load getInst] getMaster] getWidth]}] $y]
+                    lappend places [list [expr {$x + [[[$load getInst] getMaster] getWidth]}] $y PLACED]
                     incr loads
                 }
             } else {
                 error "[$sram getName]/[[$iterm getMTerm] getName] is neither input nor output"
             }
             foreach place $places {
+                lassign $place place_x place_y status orient
                 set name macro_diode_$count
                 if {[$block findNet $name] ne "NULL"} { error "a net is named $name" }
                 set diode [odb::dbInst_create $block $master $name]
-                $diode setLocation {*}$place
-                $diode setPlacementStatus PLACED
+                if {$orient ne ""} { $diode setOrient $orient }
+                $diode setLocation $place_x $place_y
+                $diode setPlacementStatus $status
                 [$diode findITerm A] connect $net
                 incr count
             }
@@ -72,9 +126,10 @@ proc place_macro_diodes {report} {
     }
     global_connect
     set handle [open $report w]
-    puts $handle [format "%-28s %8d" "SRAM input pins" $inputs]
-    puts $handle [format "%-28s %8d" "cell inputs on SRAM outputs" $loads]
-    puts $handle [format "%-28s %8d" "diodes placed" $count]
+    puts $handle [format "%-36s %8d" "SRAM input pins" $inputs]
+    puts $handle [format "%-36s %8d" "of them driven by logic (aligned)" $aligned]
+    puts $handle [format "%-36s %8d" "cell inputs on SRAM outputs" $loads]
+    puts $handle [format "%-36s %8d" "diodes placed" $count]
     close $handle
     if {$count == 0} { error "no SRAM pins found for diodes" }
 }
