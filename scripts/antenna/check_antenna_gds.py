@@ -1,10 +1,12 @@
 """Reads the strict antenna deck's report database and judges it.
 
-    python check_antenna_gds.py REPORT.lyrdb SUMMARY.rpt NAME
+    python check_antenna_gds.py REPORT.lyrdb SUMMARY.rpt NAME [DEF LEF...]
 
 Every item of every category is a failure. The deck must have written each
 of its categories, or it did not run to its end, which fails too; so does an
 item whose category or values can't be read. NAME labels the output lines.
+With the layout's DEF and the LEFs of its cells, each gate is named by the
+instance that holds it.
 """
 
 import re
@@ -37,10 +39,56 @@ def centre(text):
     return (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
 
 
+def read_instances(def_path, lef_paths):
+    """Bounding boxes in um of the DEF's placed instances, from LEF sizes."""
+    sizes = {}
+    for lef in lef_paths:
+        master = None
+        with open(lef) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif master and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[master] = (float(words[1]), float(words[3].rstrip(";")))
+    boxes = []
+    units = None
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    inside = False
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = component.match(line)
+                if match and match.group(2) in sizes:
+                    width, height = sizes[match.group(2)]
+                    if match.group(5) in ("E", "W", "FE", "FW"):
+                        width, height = height, width
+                    x = int(match.group(3)) / units
+                    y = int(match.group(4)) / units
+                    boxes.append((x, y, x + width, y + height, match.group(1), match.group(2)))
+    if units is None or not boxes:
+        raise ValueError("no placed instances read from %s" % def_path)
+    return boxes
+
+
+def holder(boxes, x, y):
+    for x1, y1, x2, y2, instance, master in boxes:
+        if x1 <= x <= x2 and y1 <= y <= y2:
+            return " in %s (%s)" % (instance, master)
+    return " in no instance of the DEF"
+
+
 def main(argv):
-    if len(argv) != 3:
+    if len(argv) < 3 or len(argv) == 4:
         sys.exit(__doc__)
-    report, summary, name = argv
+    report, summary, name = argv[:3]
+    boxes = read_instances(argv[3], argv[4:]) if len(argv) > 3 else None
     lines = []
     failed = False
 
@@ -89,7 +137,8 @@ def main(argv):
         for (cell, (x, y)), hits in sorted(worst.items()):
             first = hits[0]
             figure = "" if first[1] is None else ", ratio %.1f" % first[1]
-            fail("gate at (%.3f, %.3f) um in cell %s: %s%s (%d categories)" % (x, y, cell, first[0], figure, len(hits)))
+            place = holder(boxes, x, y) if boxes is not None and cell == root.findtext("top-cell") else ""
+            fail("gate at (%.3f, %.3f) um in cell %s%s: %s%s (%d categories)" % (x, y, cell, place, first[0], figure, len(hits)))
         if not failed:
             lines.append("PASS %s: no antenna item in %d categories" % (name, len(CATEGORIES)))
         else:

@@ -27,4 +27,12 @@ status=$?
 echo "$name: deck ran $(( $(date +%s) - start )) s on $gds" | tee "$work/runtime.txt"
 if [ $status -eq 124 ]; then echo "FAIL $name: the deck timed out after $limit s"; exit 1; fi
 if [ $status -ne 0 ]; then tail -5 "$work/klayout.log"; echo "FAIL $name: klayout exited with $status"; exit 1; fi
-python3 "$here/check_antenna_gds.py" "$work/antenna.lyrdb" "$work/antenna.rpt" "$name"
+# The DEF beside the GDS, when there is one, names the instance of each gate.
+def=${gds%.gds}.def
+lefs=()
+if [ -f "$def" ]; then
+    lefs=("$PDK_ROOT"/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef "$PDK_ROOT"/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef)
+    python3 "$here/check_antenna_gds.py" "$work/antenna.lyrdb" "$work/antenna.rpt" "$name" "$def" "${lefs[@]}"
+else
+    python3 "$here/check_antenna_gds.py" "$work/antenna.lyrdb" "$work/antenna.rpt" "$name"
+fi
