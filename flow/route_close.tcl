@@ -225,6 +225,10 @@ proc close_round {round} {
         foreach pin {A X} { lappend touched [[[$block findInst $name] findITerm $pin] getNet] }
     }
     set touched [lmap net $touched { $net getName }]
+    # The nets on both sides lose their wires before the removal: with them,
+    # release 1.9's A0 stopped in round 1 with GRT-0703 (no routed segment
+    # joins the pin) after removing three buffers.
+    destroy_net_wires $touched
     puts "closing round $round: [llength $removed] delay-only buffers removed: $removed"
     # remove_buffers with no argument strips every buffer, the clock tree too
     if {[llength $removed]} { remove_buffers {*}$removed }
