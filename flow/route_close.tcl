@@ -130,6 +130,15 @@ proc delay_only_buffers {} {
             lassign [[lindex $loads 0] getAvgXY] found x1 y1
             lassign [[$inst findITerm X] getAvgXY] found x0 y0
             if {abs($x1 - $x0) + abs($y1 - $y0) > $::close_buffer_span * $::dbu} continue
+            # No two chosen buffers touch: remove_buffers on two in series
+            # stopped release 1.9's A0 with GRT-0703 (rebuffer9497 driving
+            # rebuffer9496).
+            if {[dict exists $chosen [[[lindex $loads 0] getInst] getName]]} continue
+            set driven_by {}
+            foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { lappend driven_by [[$iterm getInst] getName] }
+            }
+            if {[llength [lmap driver $driven_by { if {[dict exists $chosen $driver]} { set driver } else continue }]]} continue
             set hold [get_property $pin slack_min]
             if {$hold - $removed - $delay < $::hold_margin} continue
             dict set chosen $name $delay
@@ -225,10 +234,6 @@ proc close_round {round} {
         foreach pin {A X} { lappend touched [[[$block findInst $name] findITerm $pin] getNet] }
     }
     set touched [lmap net $touched { $net getName }]
-    # The nets on both sides lose their wires before the removal: with them,
-    # release 1.9's A0 stopped in round 1 with GRT-0703 (no routed segment
-    # joins the pin) after removing three buffers.
-    destroy_net_wires $touched
     puts "closing round $round: [llength $removed] delay-only buffers removed: $removed"
     # remove_buffers with no argument strips every buffer, the clock tree too
     if {[llength $removed]} { remove_buffers {*}$removed }
