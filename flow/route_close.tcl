@@ -228,8 +228,13 @@ proc close_round {round} {
 
     # The nets on both sides of a removed buffer merge into one, which keeps
     # one of the two names.
+    # Delay-only buffers are no longer removed. With the locked SRAM diodes,
+    # release 1.9's A0 stopped in remove_buffers with GRT-0703 (no routed
+    # segment joins the pin position) three times: on three buffers, on two
+    # in series, and on two apart (rebuffer9497 and rebuffer9508), none of
+    # them on an SRAM net. Repeaters, sizing and hold repair remain.
     set touched {}
-    set removed [delay_only_buffers]
+    set removed {}
     foreach name $removed {
         foreach pin {A X} { lappend touched [[[$block findInst $name] findITerm $pin] getNet] }
     }
