@@ -216,6 +216,39 @@ proc extract_round {name} {
     foreach corner {slow fast} { read_spef -corner $corner $::build/${name}_$corner.spef }
 }
 
+# ---- Clock gates far from their sinks --------------------------------------
+# The sign-off holds every clock pin's slew at the typical corner to 150 ps.
+# In release 1.9's A0 the locked SRAM diodes pushed two staging capture flops
+# 120 um from the clone of the clock gate that drives them, and their clock
+# pins read 151.8 ps at typical and 254 ps at slow (the next pins: 141.9 and
+# 235 ps). A gate whose sinks read more than close_clock_slew at the slow
+# corner moves to its sinks' centre; the round legalizes it and routes its
+# nets again.
+set close_clock_slew 0.240
+proc slow_clock_gates {} {
+    set gates {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::gate_cell} continue
+        set output [$inst findITerm GCLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set worst 0.0
+        set xs {}
+        set ys {}
+        foreach sink [[$output getNet] getITerms] {
+            if {[$sink isOutputSignal]} continue
+            set pin [get_pins [string map {[ \\[ ] \\]} [[$sink getInst] getName]]/[[$sink getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            lassign [[$sink getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {$worst > $::close_clock_slew && [llength $xs]} {
+            lappend gates [list $inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $worst]
+        }
+    }
+    return $gates
+}
+
 # One round: delay-only buffers out, repeaters at weak drivers, sizing, hold
 # repair, legalization of the changed cells, and routing of the changed nets.
 proc close_round {round} {
@@ -235,6 +268,12 @@ proc close_round {round} {
     # them on an SRAM net. Repeaters, sizing and hold repair remain.
     set touched {}
     set removed {}
+    foreach gate [slow_clock_gates] {
+        lassign $gate inst x y slew
+        puts [format "closing round %d: clock gate %s moves to its sinks (%.3f ns slew)" $round [$inst getName] $slew]
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+    }
     foreach name $removed {
         foreach pin {A X} { lappend touched [[[$block findInst $name] findITerm $pin] getNet] }
     }
@@ -311,12 +350,14 @@ set start_hold $hold
 set disturbance [eco_disturbance]
 if {$disturbance > $eco_cell_limit} { error "closing: the ECO's own database has $disturbance cells added or moved, over $eco_cell_limit" }
 set rows [list [list 0 $setup $hold 0 0 0 0 0 $disturbance]]
-set best [list 0 $setup]
 puts [format "closing round 0: setup %.3f ns, hold %.3f ns" $setup $hold]
 # Rounds go on until one is kept with setup met: a round can meet setup and
 # still not be kept for its hold (release 1.9's first A0 closing round,
 # +0.046 ns with hold at 0.079 ns against 0.080 ns).
-for {set round 1} {[lindex $best 1] < 0 && $round <= $close_rounds} {incr round} {
+set gates [llength [slow_clock_gates]]
+set best [list 0 $setup $gates]
+puts [format "closing round 0: %d clock gates over %.3f ns of sink slew" $gates $close_clock_slew]
+for {set round 1} {([lindex $best 1] < 0 || [lindex $best 2] > 0) && $round <= $close_rounds} {incr round} {
     set counts [close_round $round]
     set disturbance [eco_disturbance]
     save_stage 5_3_close_round$round
@@ -324,8 +365,12 @@ for {set round 1} {[lindex $best 1] < 0 && $round <= $close_rounds} {incr round}
     lassign [round_figures 5_3_close_round$round] setup hold
     puts [format "closing round %d: setup %.3f ns, hold %.3f ns (extracted), %d ECO cells" $round $setup $hold $disturbance]
     lappend rows [list $round $setup $hold {*}$counts $disturbance]
-    if {$setup > [lindex $best 1] && $hold >= min($start_hold, $hold_margin) && $disturbance <= $eco_cell_limit} {
-        set best [list $round $setup]
+    set gates [llength [slow_clock_gates]]
+    puts [format "closing round %d: %d clock gates over %.3f ns of sink slew" $round $gates $close_clock_slew]
+    # Fewer slow clock gates first, then the better setup.
+    if {$hold >= min($start_hold, $hold_margin) && $disturbance <= $eco_cell_limit
+        && ($gates < [lindex $best 2] || ($gates == [lindex $best 2] && $setup > [lindex $best 1]))} {
+        set best [list $round $setup $gates]
     }
 }
 

@@ -554,3 +554,53 @@ column.
      - clean in both
      - A0 936,042 um2 of cells, 51.73%; B0 274 ECO cells (sign-off count), 51.84%
      - ``r28_release18``; excerpts in ``rel18/``
+   * - pre19
+     - Release 1.8's A0 rebuilt at 496ec48 in a clean checkout (4 threads), strict antenna deck on its GDS
+     - GDS, ``check-antenna-gds``
+     - -
+     - -
+     - -
+     - 0
+     - 3 SRAM inputs over the antenna limit: L3 224.1 and L0 228.9 on Metal2, S1 218.3 on Metal4
+     - -
+     - ``r29_release19``; report in ``rel19/``
+   * - r19a
+     - Diodes at the 2,000 SRAM inputs and 448 loads, beside their pins (9a362b7)
+     - Stopped in detailed routing, repair round 3 (segmentation fault in ``UnbufferMove``)
+     - -0.200 (round 2)
+     - -
+     - +0.083
+     - 0
+     - -
+     - -
+     - ``r29_release19``
+   * - r19b
+     - The sizing rounds size and swap pins only (17b8417)
+     - GDS; closing kept round 0 (round 1 met setup with hold 1 ps under its guard)
+     - -0.045
+     - -0.173
+     - +0.084
+     - 0
+     - Strict deck: L3 ``A_ADDR[1]`` at 206.6 on Metal2 (diode joined through Metal3)
+     - -
+     - ``r29_release19``
+   * - r19c
+     - Closing rounds go on until one is kept with setup met (08c794f)
+     - GDS, ``signoff run`` (no ``--record``)
+     - +0.080 (SIGNOFF FAIL on drc: the strict deck's own items only)
+     - 0
+     - +0.082
+     - 0
+     - Strict deck: L3 ``A_ADDR[1]`` at 206.6, as r19b
+     - 949,354 um2 of cells
+     - ``r29_release19``; excerpts in ``rel19/``
+   * - r19d
+     - The 538 diodes of inputs that logic drives locked under the pin's Metal2 tracks (2bc36db, bbf5192, 577e412)
+     - Stopped in closing round 1, three times, with GRT-0703 in ``remove_buffers``
+     - -0.062 (closing round 0)
+     - -
+     - +0.083
+     - 0
+     - -
+     - -
+     - ``r29_release19``
