@@ -236,7 +236,8 @@ proc slow_clock_gates {} {
         set ys {}
         foreach sink [[$output getNet] getITerms] {
             if {[$sink isOutputSignal]} continue
-            set pin [get_pins [string map {[ \\[ ] \\]} [[$sink getInst] getName]]/[[$sink getMTerm] getName]]
+            # Database names hold their brackets escaped already.
+            set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
             set worst [expr {max($worst, [get_property $pin slew_max])}]
             lassign [[$sink getInst] getLocation] x y
             lappend xs $x
