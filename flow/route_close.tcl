@@ -300,7 +300,8 @@ proc close_round {round} {
     # changed ones are legalized, and gets its own status back after.
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 1] eq [[$inst getMaster] getName]} {
+        if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 1] eq [[$inst getMaster] getName]
+            && [lindex [dict get $start_cells $name] 0] eq [$inst getLocation]} {
             set start_status($name) [$inst getPlacementStatus]
             $inst setPlacementStatus LOCKED
         }
