@@ -305,9 +305,9 @@ Added logic       None                                  8 ``PALETTE_BIAS`` flops
                                                         index-2 decode and a buffer for each value bit
                                                         beside the input register
 Disturbance       None                                  At most 300 instances added or moved, fill and
-                                                        antenna diodes not counted (release 1.8: 274)
-Timing            Setup +0.029 ns, hold +0.080 ns       Setup +0.100 ns, hold +0.081 ns (release 1.8)
-                  (release 1.8)
+                                                        antenna diodes not counted (release 1.9: 278)
+Timing            Setup +0.015 ns, hold +0.083 ns       Setup +0.037 ns, hold +0.083 ns (release 1.9)
+                  (release 1.9)
 Scan chains       Eight                                 Eight, with the 8 new flops as one segment in the
                                                         chain that holds ``fmc_config``
 ================  ====================================  ====================================================

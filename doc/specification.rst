@@ -536,8 +536,10 @@ Every SRAM signal input has one ``sg13g2_antennanp`` diode beside its pin,
 outside the halo on the pin's side, and every cell input that an SRAM output
 drives has one beside its cell: 2,000 inputs and 448 loads, 2,448 diodes. The
 global-route stage places them after its repairs, so that no repair buffer
-comes between a diode and its pin, and legalizes them with the repaired
-cells. ``check_antennas`` reads an SRAM pin only as its LEF states it, while
+comes between a diode and its pin. The 538 diodes of inputs that logic
+drives are locked in the nearest free row with their pin under the two
+Metal2 tracks beside the SRAM pin, so that the router can join them on
+Metal2; the rest are legalized with the repaired cells. ``check_antennas`` reads an SRAM pin only as its LEF states it, while
 the GDS also holds the macro's own wire and gates behind the pin. The kit's
 antenna deck, changed at run time so that a layer's metal counts wherever no
 diode or driver is joined at that layer

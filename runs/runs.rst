@@ -604,3 +604,23 @@ column.
      - -
      - -
      - ``r29_release19``
+   * - r19e
+     - The closing round removes no buffer (aaaca37)
+     - A0 and B0 GDS, sign-off of A0 (``--record``) and of B0 (stopped during drc)
+     - A0 +0.022 (SIGNOFF FAIL on clocks alone: clock-pin slew 151.77 ps at typical on two staging capture flops); B0 +0.045, the same clocks items
+     - 0
+     - +0.083 / +0.083
+     - 0
+     - Strict deck: no item (A0)
+     - A0 949,615 um2 of cells, 52.17%; B0 278 ECO cells
+     - ``r29_release19``
+   * - rel19
+     - Release run: a clock gate whose sinks' slew is too high moves to its sinks in the closing stage (87cc17a to e68a650); A0 by ``make gds views`` from r19e's routed database, B0 by ``make b0-gds``, their sign-off (``--record``) and own checks side by side
+     - A0 and B0 GDS, views, sign-off and own checks
+     - A0 +0.015 (SIGNOFF PASS); B0 +0.037 (SIGNOFF PASS)
+     - 0 in both
+     - +0.083 / +0.083
+     - 0
+     - clean in both; strict deck: no item in either
+     - A0 949,610 um2 of cells, 52.17%; B0 278 ECO cells (sign-off count), 52.28%
+     - ``r29_release19``; excerpts in ``rel19/``

@@ -8,48 +8,48 @@ block in IHP SG13G2 with eight kit SRAMs: four 256x48 line buffers and four
 256x64 staging memories. Stepping A0 is built from the RTL; stepping B0 adds
 ECO-1 (palette preference) on the routed A0 database.
 
-![Routed block, stepping B0, release 1.8](runs/rel18/fmc_enc_b0_routed.png)
+![Routed block, stepping B0, release 1.9](runs/rel19/fmc_enc_b0_routed.png)
 
-Release 1.8 is commit 94a1059 (`runs/r28_release18.rst`). It times the
-reset's fall at the stream ports: for a reset of the encoder alone, `rst_n`
-falls from a register on `clk` at most 0.5 ns after the edge (interface,
-section 7), and the sign-off bounds the fall through the synchronizer, the
-reset tree and the port registers' clear to each stream output within that
-output's budget. The port registers take the reset through branches of their
-own. A0 was built in one clean checkout from commit 7931cb5 (its stages'
-inputs are those of f04d37f) and B0 made from it by `make b0-gds` and signed
-off there. A0: SIGNOFF PASS with 29 checks passed (lock not applicable in
-that checkout; `signoff lock` passes in the project), setup +0.029 ns, hold
-+0.080 ns, the reset's fall +0.332 ns at the slow corner; every own check
-passes (idle power 13.88% against 15%). B0: SIGNOFF PASS with 30 checks passed, setup +0.100 ns,
-hold +0.081 ns, the reset's fall +0.332 ns, 274 ECO cells of the 300 allowed
-(262 added, 12 moved); every own check passes (idle power 13.86%). A0's
-`signoff run --release` passed (30 checks) once its figures were recorded;
-B0's `--release` run has not been made for this release.
+Release 1.9 is commit e68a650 (`runs/r29_release19.rst`). It puts an antenna
+diode at each of the 2,000 SRAM signal inputs and at each of the 448 cell
+inputs that an SRAM output drives, the 538 diodes of inputs that logic drives
+locked under the two Metal2 tracks beside their pin, and the sign-off's drc
+check runs the kit's antenna deck, made strict, on the GDS with the SRAMs'
+own metal and gates (`scripts/antenna/antenna_strict.drc`, specification
+section 8). Release 1.8's A0, rebuilt from 496ec48 with 4 threads, breaks
+that deck at three SRAM inputs (ratio 228.9, 224.1 and 218.3 against 200),
+which `check_antennas` passed. The closing stage now
+also moves a clock gate whose sinks' slew is too high. A0 was built in clean
+checkouts beside the project (stages to the clock tree at 496ec48, the rest
+at commits whose stage inputs equal e68a650's) and B0 made from it by `make
+b0-gds`. A0: SIGNOFF PASS with 30 checks passed, setup +0.015 ns, hold +0.083 ns, the reset's fall +0.384 ns at the slow corner, no item of the strict antenna deck; every own check passes (idle power 13.92%). B0: SIGNOFF PASS with 31 checks passed, setup +0.037 ns, hold +0.083 ns, 278 ECO cells of the 300 allowed (260 added, 18 moved); every own check passes (idle power 13.90%, SRAM places and 56,362 supply shapes unchanged). No `signoff run --release` was
+made for this release.
 
 ## Targets and results
 
 The sign-off figures come from `signoff run` on each database, the others from
-the project's own checks (`mk/`). Release 1.7's columns are kept for
-comparison. `runs/signoff.csv` holds release 1.8's recorded figures.
+the project's own checks (`mk/`). Release 1.8's columns are kept for
+comparison. `runs/signoff.csv` holds release 1.9's recorded figures.
 
-| Target | Limit | A0, release 1.8 | B0, release 1.8 | A0, release 1.7 | B0, release 1.7 |
+| Target | Limit | A0, release 1.9 | B0, release 1.9 | A0, release 1.8 | B0, release 1.8 |
 |---|---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | pass (+0.029 ns) | pass (+0.100 ns) | pass (+0.008 ns) | pass (+0.104 ns) |
-| Reset's fall to the stream outputs (0.5 ns budget), slow / typical / fast | slack >= 0 | pass (+0.332 / +1.307 / +1.873 ns) | pass (+0.332 / +1.307 / +1.873 ns) | not timed | not timed |
-| Hold, every mode and corner | slack >= 0 | pass (+0.080 ns) | pass (+0.081 ns) | pass (+0.081 ns) | pass (+0.081 ns) |
+| Setup, slow corner, 5% OCV, 220 ps uncertainty | slack >= 0 | pass (+0.015 ns) | pass (+0.037 ns) | pass (+0.029 ns) | pass (+0.100 ns) |
+| Reset's fall to the stream outputs (0.5 ns budget), slow / typical / fast | slack >= 0 | pass (+0.384 / +1.339 / +1.893 ns) | pass (+0.384 / +1.339 / +1.893 ns) | pass (+0.332 / +1.307 / +1.873 ns) | pass (+0.332 / +1.307 / +1.873 ns) |
+| Hold, every mode and corner | slack >= 0 | pass (+0.083 ns) | pass (+0.083 ns) | pass (+0.080 ns) | pass (+0.081 ns) |
+| Clock-pin slew at the typical corner | 150 ps | pass (141.9 ps) | pass (141.9 ps) | pass | pass |
 | Slew, capacitance, fanout, port buffers | Liberty limits | pass | pass | pass | pass |
-| DRC, LVS, antennas, routing | clean | pass | pass | pass | pass |
-| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 274 cells (sign-off count) | - | pass; 281 cells (sign-off count) |
+| DRC, LVS, antennas (`check_antennas`), routing | clean | pass | pass | pass | pass |
+| Antennas in the GDS with the SRAMs' own metal and gates (strict deck, sign-off drc and own check) | ratio below 200 | pass (no item) | pass (no item) | fail: 3 SRAM inputs, 228.9 / 224.1 / 218.3 (rebuilt at 496ec48, 4 threads) | not run |
+| Frozen items, ECO cells | pins, outline, tree; 300 cells | - | pass; 278 cells (sign-off count) | - | pass; 274 cells (sign-off count) |
 | Throughput | 8 cycles a block | 8 | 8 | 8 | 8 |
 | Latency, last beat to staging write | 12 cycles | 11 | 11 | 11 | 11 |
-| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.364 / 0.508 ns | 2.374 / 0.510 ns | 2.328 / 0.478 ns | 2.334 / 0.479 ns |
-| Utilization ((cells + SRAMs) / core) | 52% | 51.73% | 51.84% | 51.69% | 51.80% |
-| Idle power | 15% of workload | 13.88% | 13.86% | 13.82% | 13.80% |
-| SRAM input hold, four sessions | slack >= 0 | +0.083 ns | +0.082 ns | +0.081 ns | +0.081 ns |
+| Clock insertion / skew | 2.7 ns / 0.6 ns | 2.330 / 0.457 ns | 2.339 / 0.456 ns | 2.364 / 0.508 ns | 2.374 / 0.510 ns |
+| Utilization ((cells + SRAMs) / core) | 52% at RTL freeze; own check 50 to 54% | 52.17% (2,448 SRAM diodes, 13,325 um2) | 52.28% | 51.73% | 51.84% |
+| Idle power | 15% of workload | 13.92% | 13.90% | 13.88% | 13.86% |
+| SRAM input hold, four sessions | slack >= 0 | +0.089 ns | +0.088 ns | +0.083 ns | +0.082 ns |
 | Configuration leaves | A0: room for ECO-1; B0: its flops on A0's leaves | pass | pass | pass | pass |
-| Every flip-flop's clear on the reset tree (own check) | all | pass (5,910) | pass (5,918) | - | - |
-| Scan shift, 8 chains | pass | pass (1,510 cycles) | pass (1,526 cycles) | pass | pass |
+| Every flip-flop's clear on the reset tree (own check) | all | pass (5,910) | pass (5,918) | pass (5,910) | pass (5,918) |
+| Scan shift, 8 chains | pass | pass (1,510 cycles) | pass (1,526 cycles) | pass (1,510 cycles) | pass (1,526 cycles) |
 | Four-state reset, control outputs | no X | pass | pass | pass | pass |
 | Bench, coverage, mutants, gate-level simulation, equivalence | pass | pass | pass | pass | pass |
 | Static IR drop, power grid | 3% a rail | pass | pass | pass | pass |
@@ -80,6 +80,7 @@ The releases are listed below.
 | 1.6 | b9f742a (A0 by `make signoff` at d62f928, its closing stage rebuilt bit-identical at b9f742a; B0 by `make b0-signoff` in the same checkout at b9f742a) | The same views of both steppings, B0 with the bias flop's load and A0's inverters placed for the units; A0 signed off (SIGNOFF PASS, also with `--release`), B0 not (setup) |
 | 1.7 | e6afb90 (A0: release 1.6's database, signed off again at 607ddac; B0 by `make b0-signoff` at 607ddac, signed off at e6afb90) | The same views of both steppings, B0 with the placement optimizer on the ECO's cells; both steppings signed off (SIGNOFF PASS, also with `--release`) |
 | 1.8 | 94a1059 (A0 by `make gds views` at 7931cb5 in one clean checkout, signed off at f04d37f; B0 by `make b0-gds` there, signed off at 9a79409) | The same views of both steppings, with the reset's fall timed to the stream outputs, reset branches for the port registers, and timing models that hold the fall arcs from `rst_n`; both steppings signed off (SIGNOFF PASS; A0 also with `--release`) |
+| 1.9 | e68a650 (A0 by `make gds views` in clean checkouts, stage inputs of e68a650, signed off there; B0 by `make b0-gds` there) | The same views of both steppings, with antenna diodes at the SRAM pins, the strict antenna deck in the sign-off's drc check, and clock gates moved to their sinks by the closing stage; both steppings signed off (SIGNOFF PASS; no `--release` run) |
 
 ## Building and testing
 
@@ -126,23 +127,31 @@ link to a cache folder.
 
 Nothing is pending in `signoff/pending`.
 
+- The sign-off's antenna check runs `check_antennas`, which reads an SRAM pin
+  only as its LEF states it. The strict deck, run by the sign-off's drc
+  check as an own deck and by `make check-antenna-gds`, is what holds the
+  SRAM inputs; it is the project's own script, seen to fail on release 1.8's
+  GDS and on its self-test's bare wire.
+- The closing stage no longer removes delay-only buffers: with the locked
+  SRAM diodes, `remove_buffers` stopped it with GRT-0703 on buffers that
+  touch no SRAM net, and the cause was not found. The route stage's sizing
+  rounds leave out the buffer-removal move, after a segmentation fault in it
+  (`runs/r29_release19.rst`).
 - The sign-off bounds only the late side of the reset's fall. It takes hold
   off `rst_n`, as it does for every asynchronous input, so the early side
-  (0.66 ns to `s_axis_tready` at the fast corner, against 0.05 ns) is read
-  by an own session, not checked by any run (`runs/r28_release18.rst`).
+  (0.66 ns to `s_axis_tready` at the fast corner in release 1.8, against
+  0.05 ns) is read by an own session, not checked by any run
+  (`runs/r28_release18.rst`); it was not read again for release 1.9.
 - The reset's false path to the SRAM inputs rests on the memories never
   being read before they are written after reset. No assertion checks that;
   the bench's `reset` run is the only evidence. The false path through a
   clocked fall of `stage_second` rests on a written proof (specification,
   section 10), not on an assertion.
-- B0's setup margin is +0.100 ns, and its paths still run through the bias
-  unit (about 2 ns) and the A0 repeaters that carry the winner past lane 0's
-  packer to lane 1's (`runs/r25_b0_bias_places.rst`). A0's is +0.029 ns; the
-  closing stage stops at zero slack (`runs/r19_closing.rst`).
+- Thin margins: A0 setup +0.015 ns, B0 +0.037 ns, the reset's fall +0.384 ns; the closing stage stops at zero slack (`runs/r19_closing.rst`).
 - Two guards of the ECO script have not been seen to fail on a bad input: the
   hold multiplexer's form check and the stop when the placement optimizer
-  moves a start cell.
+  moves a start cell. The closing stage's clock-gate move has run on one
+  gate only.
 - The views have been compared with and without the input driver only; no
   chip-level timing has been run with them.
-- B0 of release 1.8 has not had a `signoff run --release`; its plain run
-  passed every check. A0's `--release` run passed.
+- No `signoff run --release` was made for release 1.9.
