@@ -361,14 +361,11 @@ gives the edges to the model. Elsewhere a ``PALETTE_BIAS`` write follows 16 idle
 cycles, so that no earlier block is within its reach.
 
 ``make b0-src`` makes B0's sources from copies of A0's with the patches in
-``eco/``. A hunk may apply with a fuzz of 1 only where ``eco/fuzz_allowed``
-lists it: the first hunk of the bench patch, whose first line of context is
-an earlier wording of the comment above ``FRAME_RETIRE_SLACK``. ``make
-b0-src-selftest`` applies each case of ``tests/cases/b0_patch`` to the copies
-first and must fail on each: a changed first line of context in the model
-(fuzz that the list does not name), a changed inner line (the patch does not
-apply) and the testbench with the old comment (a listed row that no hunk
-needs). CI runs both.
+``eco/``, applied with no fuzz. ``make b0-src-selftest`` applies each case of
+``tests/cases/b0_patch`` to the copies first and must fail on each, since no
+patch then applies: a changed first line of context in the model, a changed
+inner line, and the testbench with an earlier wording of the comment above
+``FRAME_RETIRE_SLACK``. CI runs both.
 
 ``make b0-model`` runs the model on the hand-worked selections of
 ``tests/cases/b0/selection_examples.txt`` (each side of the rule at several

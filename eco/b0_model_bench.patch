@@ -922,7 +922,7 @@ ECO-1, stepping B0: PALETTE_BIAS in the reference model, the vector generator an
 --- a/tb/fmc_enc_tb.sv
 +++ b/tb/fmc_enc_tb.sv
 @@ -25,6 +25,11 @@
-   // descriptor is not part of the interface.
+   // (interface section 6).
    localparam int FRAME_RETIRE_SLACK  = 24;
  
 +  // A PALETTE_BIAS write transferred at edge C applies to blocks whose last

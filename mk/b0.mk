@@ -14,28 +14,26 @@ B0_SELECTION = tests/cases/b0/selection_examples
 
 # ---- Patched copy -------------------------------------------------------------
 # A0's rtl/, tb/ and model/ are copied and every patch in eco/ is applied in
-# name order by scripts/eco/apply_patches.sh. A hunk may need fuzz only where
-# eco/fuzz_allowed lists it with its reason, so that a patch that no longer
-# matches A0 fails instead of landing in a guessed place.
+# name order by scripts/eco/apply_patches.sh with no fuzz, so that a patch that
+# no longer matches A0 fails instead of landing in a guessed place.
 B0_APPLY     = scripts/eco/apply_patches.sh
-B0_FUZZ      = eco/fuzz_allowed
 
 b0-src: $(B0_SRC)/patched
 
-$(B0_SRC)/patched: $(B0_ORIGINALS) $(B0_PATCHES) $(B0_APPLY) $(B0_FUZZ)
+$(B0_SRC)/patched: $(B0_ORIGINALS) $(B0_PATCHES) $(B0_APPLY)
 	@test -n "$(B0_PATCHES)" || { echo "no patches in eco/"; exit 1; }
 	rm -rf $(B0_SRC)
 	mkdir -p $(B0_SRC)
 	cp -R rtl tb model $(B0_SRC)/
 	rm -rf $(B0_SRC)/model/__pycache__
-	@$(B0_APPLY) $(B0_SRC) $(B0_FUZZ) $(B0_PATCHES)
+	@$(B0_APPLY) $(B0_SRC) $(B0_PATCHES)
 	touch $@
 
 # Each case in tests/cases/b0_patch changes a copy of A0's sources before the
 # patches; its "# expect:" line gives the failure that must be reported.
 B0_PATCH_CASES = $(sort $(wildcard tests/cases/b0_patch/*.patch))
 
-b0-src-selftest: $(B0_ORIGINALS) $(B0_PATCHES) $(B0_APPLY) $(B0_FUZZ) $(B0_PATCH_CASES)
+b0-src-selftest: $(B0_ORIGINALS) $(B0_PATCHES) $(B0_APPLY) $(B0_PATCH_CASES)
 	@test -n "$(B0_PATCH_CASES)" || { echo "no cases in tests/cases/b0_patch"; exit 1; }
 	@failed=0; \
 	for case in $(B0_PATCH_CASES); do \
@@ -44,7 +42,7 @@ b0-src-selftest: $(B0_ORIGINALS) $(B0_PATCHES) $(B0_APPLY) $(B0_FUZZ) $(B0_PATCH
 	    expect=$$(sed -n 's/^# expect: *//p' $$case); \
 	    rm -rf $$dir && mkdir -p $$dir/src && cp -R rtl tb model $$dir/src/ && rm -rf $$dir/src/model/__pycache__; \
 	    if ! patch -s -p1 -d $$dir/src < $$case; then echo "case $$name: the case does not apply"; failed=1; continue; fi; \
-	    $(B0_APPLY) $$dir/src $(B0_FUZZ) $(B0_PATCHES) > $$dir/apply.log 2>&1; \
+	    $(B0_APPLY) $$dir/src $(B0_PATCHES) > $$dir/apply.log 2>&1; \
 	    status=$$?; \
 	    if [ -n "$$expect" ] && [ $$status -ne 0 ] && grep -qF "FAIL patches: $$expect" $$dir/apply.log; then \
 	        echo "case $$name: fails as expected"; grep '^FAIL' $$dir/apply.log | sed 's/^/    /'; \

@@ -100,7 +100,7 @@ The project needs the installed `signoff` command (the sign-off), Yosys with
 | `make check-clock`, `check-sram-hold`, `check-config-leaves`, `check-reset-reach` | Own timing checks on the final database (`mk/own_timing.mk`); the last walks the reset tree and fails if a flip-flop's clear is not on it |
 | `make check-scan-shift`, `check-idle-power`, `check-four-state` | Own simulations: scan shift through all chains, idle power, four-state reset (`mk/`) |
 | `make check-antenna-gds` | The kit's antenna deck, made strict (`scripts/antenna/antenna_strict.drc`), on the final GDS with the SRAMs' own metal and gates; gives each failing gate's ratio and fails on any item (`mk/antenna.mk`). The sign-off's drc check runs the same deck |
-| `make b0-src`, `b0-function` | Stepping B0's sources: A0's RTL, bench and model with the patches in `eco/` applied to a copy (a hunk may need fuzz only where `eco/fuzz_allowed` lists it), and its function checks |
+| `make b0-src`, `b0-function` | Stepping B0's sources: A0's RTL, bench and model with the patches in `eco/` applied to a copy with no fuzz, and its function checks |
 | `make b0-gds`, `b0-signoff`, `b0-checks` | ECO-1 on A0's final database into `build/fmc_enc_b0` (`mk/eco.mk`), the closing rounds within the ECO's allowance, its views, sign-off and own checks; `b0-checks` runs the own checks alone |
 | `make check-eco-frozen` | SRAM places and every supply wire and via of B0 against A0's database |
 | `make size` | Synthesized cells by unit and by `DPCM_STEPS` (run s1) |
